@@ -1,0 +1,412 @@
+Maipo-PFB specification
+=======================
+
+Maipo-PFB is the lookahead prefetch buffer of one egress slice of a 200G
+line-card traffic manager. The egress scheduler hands it at most one dequeue
+decision per cycle. While the decision waits in a delay ring for exactly
+``LATENCY`` cycles, the block fetches the decision's 64-byte cell from one of
+four DDR4-3200 channels into an on-chip buffer, and then sends the cell out of
+the east edge, whether or not the data came back in time. The block is one flat
+level, ``pfb``, in ASAP7 at 1.1 GHz (909 ps).
+
+What is seen at the ports and registers, cycle by cycle, is in the interface
+document (Maipo-PFB interface). This document explains how the block does it,
+and derives its sizes, budgets and margins.
+
+Data flow
+---------
+
+A decision enters at the west edge and is registered at once. It gets a slot
+number, which is simply the low nine bits of a free-running cycle count, so a
+slot number is also a time stamp. The intake writes the decision word into the
+lookahead ring at its slot, marks the slot present in the slot table, and
+places the cell's address and tag into the fetch window.
+
+Each cycle, each of the four channels picks its oldest eligible window entry.
+Eligibility combines the entry's DRAM bank timing (tRC, tRRD_L, tRRD_S and
+tFAW, all counted in core clocks), the channel's refresh gap, and the fetch
+guard, which gives up on an entry whose exit is too close for a fetch to come
+back in time. The pick is registered as a one-hot grant, and in the next cycle
+the granted entry's address and tag move to the channel's request register at
+the north edge.
+
+The controller returns the cell as 512 bits with its tag. The return is
+registered at the north edge, checked against the slot table, queued, and
+written into the prefetch buffer at its slot. The exit reads the ring and the
+buffer at the slot whose time has come and drives the cell out of the east
+edge. A present decision whose slot was never filled leaves with
+``cell_error`` set.
+
+As an example, with ``LATENCY`` at 480, a decision taken at edge 1000 on
+channel 2, bank group 1, bank 3 may be picked at cycle 1001 if that bank has
+been idle for ``T_RC`` cycles. Its request is at the port from edge 1003. If
+the controller takes it at edge 1004 and returns the data at edge 1060, the
+data is written at edge 1062 and the cell leaves at edge 1480 with
+``cell_error`` low.
+
+Units
+-----
+
+Each unit is one module. The top, ``pfb``, only connects them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Content
+   * - ``pfb_intake``
+     - West-edge input register, the slot and lap count, and the insertion
+       into ring, slot table and window.
+   * - ``pfb_ring``
+     - Two ``fakeram_256x64`` macros through ``pfb_sram_256x64``. Even slots
+       live in one macro and odd slots in the other, at row ``slot[8:1]``.
+   * - ``pfb_slots``
+     - 512 entries of present, lap, requested and filled, in flip-flops.
+   * - ``pfb_window``
+     - ``WINDOW_DEPTH`` entries, the pairwise age matrix, four pickers and the
+       one-hot grant registers.
+   * - ``pfb_bank_timers``
+     - One per channel: sixteen tRC timers, four tRRD_L timers, one tRRD_S
+       timer, four tFAW timers and the refresh count.
+   * - ``pfb_req_port``
+     - One per channel: the north-edge request register with valid and ready.
+   * - ``pfb_return``
+     - North-edge return register, the eight-entry return queue and the
+       buffer write.
+   * - ``pfb_buffer``
+     - Sixteen ``fakeram7_64x256`` macros through ``pfb_sram_64x256``, as
+       eight banks of two (bits 255:0 and 511:256). Slot *s* lives in bank
+       ``s[2:0]`` at row ``s[8:3]``.
+   * - ``pfb_exit``
+     - The exit pointer, the ring and buffer reads, the eight-bank read mux and
+       the east-edge output register.
+   * - ``pfb_reg_cdc``
+     - The ``reg_clk`` front end of the register port and its crossing.
+   * - ``pfb_regs``
+     - Configuration, status and counters, all in the ``clk`` domain.
+   * - ``pfb_sram_*``, ``pfb_clock_gate``, ``pfb_sync``
+     - Wrappers. Only these name kit cells or macros.
+
+Pipeline
+~~~~~~~~
+
+Edges are counted from the edge *t* at which a decision is registered at the
+west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - *t*
+     - decision registered, slot and lap assigned
+   * - *t* + 1
+     - slot table entry written, window entry written, ring written (or at
+       *t* + 2, see below)
+   * - *k*, *k* + 1
+     - pick in cycle *k* (from edge *k* to *k* + 1), grant registered at *k* + 1
+   * - *k* + 2
+     - request register loaded, ``memN_valid`` high
+   * - *a* >= *k* + 3
+     - transfer (``memN_ready`` high); requested set at *a* + 1
+   * - *r*
+     - return registered at the north edge
+   * - *r* + 1
+     - checked and queued
+   * - *w* >= *r* + 2
+     - written into the buffer, filled set
+   * - *t* + L - 1
+     - exit read of ring and buffer
+   * - *t* + L
+     - cell on the east-edge output register
+
+The ring macros are single-port. The exit reads one slot and the intake writes
+one slot at every edge, and the two slots differ by L - 1 less the exit's read
+lead. When that difference is even, both fall in the same macro at every edge,
+so every ring write is delayed by one cycle through a 64-bit holding register,
+which puts it in the other macro. When it is odd they never collide. LATENCY 256
+and 257 exercise the two cases.
+
+Scheduler
+---------
+
+Window and pick
+~~~~~~~~~~~~~~~
+
+Each window entry keeps its address, tag, a one-hot channel, a one-hot bank
+within the channel, and an expired flag, all in registers. An age matrix keeps,
+for every pair of entries, which one is older. An entry is eligible for its
+channel when it is valid and not expired, its bank's flag is open, and its
+channel is open. The pick is then a one-hot AND of each eligible entry with the
+absence of any older eligible entry of the same channel, and is registered as
+the grant. The loop from the flag registers through the age matrix to the grant
+registers is one cycle, as the requirements fix it.
+
+A channel is closed while its grant is in flight, while its request waits at
+the port, and in the cycle after a transfer. The timers charge the bank, group
+and tFAW slot from the grant and restart them at the transfer, and the flags
+are registered from the timers' next state, so the spacing rules hold between
+transfers whatever ``memN_ready`` does (review findings R1 and R8).
+
+A chosen entry makes its channel, and so its bank, ineligible in the next
+cycle. With ``memN_ready`` always high a channel transfers at most once every
+four edges, so ``T_RRD_S`` values below 4 never bind.
+
+Fetch guard
+~~~~~~~~~~~
+
+An entry whose request could no longer reach the port by edge *t* + L -
+``FETCH_GUARD`` is marked expired. Each cycle the window computes one deadline
+slot from the slot count, ``LATENCY`` and ``FETCH_GUARD``, and the entry whose
+slot equals it is marked. Since slots are time stamps, at most one entry
+expires per cycle. An expired entry is removed and counted, unless it is in the
+grant register, in which case it is fetched (review finding R7).
+
+``FETCH_GUARD`` must cover the controller's read round trip plus four cycles of
+the block's own pipeline, since a return must be sampled by edge *t* + L - 4.
+Its reset value, 32, suits a controller that answers within 27 cycles of the
+transfer. A slower controller needs a larger guard and so a larger LATENCY.
+
+Throughput
+~~~~~~~~~~
+
+With x8 devices the DDR4-3200 tFAW of 21 ns is 24 core clocks, so one channel
+opens at most four rows every 24 cycles, and four channels open 16 rows in 24
+cycles, or one every 1.5 cycles. tRC (51) keeps a bank busy for 51 cycles, so a
+channel needs requests for at least 51 / 6 = 8.5 different banks in flight to
+keep up with tFAW. With decisions spread evenly over 64 banks and 96 window
+entries, each channel sees about 24 entries over its 16 banks. Refresh closes
+each channel for about 440 cycles in 8,580 (5%). The block alone can therefore
+reach about 1.6 cycles per fetch, below the requirement of one fetch every three
+cycles. The controller's writes take their share by holding ``memN_ready`` low.
+The sustained workload of the testbench measures the figure with the memory
+always ready.
+
+Refresh gap
+~~~~~~~~~~~
+
+Each channel's refresh count advances on every edge at which the block is
+enabled and is held while it is disabled. After a core reset, or a write to
+``T_REFI`` or ``T_RFC``, it starts from ``(3 - N) x floor(T_REFI / 4)`` (taken
+modulo ``T_REFI``) and wraps at ``T_REFI``. Let *g* be the first edge of a gap.
+``memN_refresh`` is high at edges *g* to *g* + ``T_RFC`` - 1. The channel picks
+nothing in cycles *g* - ``T_RC`` - 2 to *g* + ``T_RFC`` - 3: the last pick
+before the gap, in cycle *g* - ``T_RC`` - 3, transfers at edge *g* - ``T_RC``
+at the earliest, and the first pick after it raises its request at edge *g* +
+``T_RFC``, the first edge with ``memN_refresh`` low. So with ``memN_ready`` high
+no row is opened within tRC of the refresh, and the channel is closed to picks
+for ``T_RC`` + ``T_RFC`` = 436 cycles in every 8,580. The four gaps are a
+quarter interval (2,145 cycles) apart, so at most one channel is closed at a
+time.
+
+Disabling the block inside a gap ends ``memN_refresh`` at once, and the rest of
+the gap follows the next enable.
+
+Loss-free latency
+~~~~~~~~~~~~~~~~~
+
+A decision that arrives just as its channel stops picking can be picked only
+after the gap, ``T_RC`` + ``T_RFC`` cycles later, and it must be picked by
+cycle *t* + L - ``FETCH_GUARD`` - 2. No decision is lost to refresh when
+
+  L >= T_RC + T_RFC + FETCH_GUARD + 3
+
+which with the reset values is 51 + 385 + 32 + 3 = 471, within the 480 maximum.
+Below it, in each refresh interval, the decisions of the refreshing channel
+that arrive during the first D = T_RC + T_RFC + FETCH_GUARD + 3 - L cycles of
+its closure miss their fetch and leave as error cells. At LATENCY 256 that is
+D = 215 cycles, so with decisions spread evenly over the channels at most 215 /
+4, about 54, error cells per channel gap, or 215 per 8,580 decisions (2.5%) at
+one decision per cycle. This bound counts only the loss to refresh, with an
+offered load that the channels can otherwise fetch. The fine-granularity
+refresh mode of JESD79-4 (tRFC4 of 160 ns, 176 cycles, and tREFI of 1.95 us,
+2,145 cycles) brings the loss-free latency down to 262.
+
+The controller refreshes in the block's gap and may postpone up to eight of its
+own refreshes to follow it, so it can fall in with the block's schedule after
+any reset or enable.
+
+Return path
+-----------
+
+The return path follows the order in the interface document (Read returns). Its
+write path starts at the queue's registers: the oldest entry that is not in the
+exit's bank is chosen, its slot and data are muxed, and they drive the macros'
+address, write enable and write data. The check itself is kept incremental: an
+arrival is checked against the slot table in the cycle after its input
+register, and each queued entry's pass bit is cleared by the exit read of its
+slot and by a write to its slot. A queued entry therefore passes the check of
+the current edge without a 512-way lookup in the write path.
+
+Queue depth
+~~~~~~~~~~~
+
+One return can arrive at every edge and the queue writes one at every edge,
+except when every queued return is in the exit's bank. The exit visits each
+bank once in eight edges, so a run of returns all to one bank, one per edge,
+grows the queue by one entry every eight edges. With eight entries the first
+return dropped is the 60th of such a run. Returns that step by two banks, or
+spread over two banks at random, never reach more than a few entries. The
+controller merges four channels onto one return port, so runs of one per edge
+do occur, but 60 returns in a row to one of the eight banks do not, since they
+would need 60 decisions that are eight cycles apart to be fetched together.
+
+Register port
+-------------
+
+The ``reg_clk`` front end captures the request's write flag, address and data
+in its own registers, and raises a request level that crosses into ``clk``
+through a two-stage synchronizer. The ``clk`` side carries out the access once,
+loads its read data register and raises an acknowledge level, which crosses
+back. The front end then copies the read data into the ``reg_rdata`` register
+and raises ``reg_ack``. The read data register is not reset and only changes at
+the start of an access, so it is steady whenever the acknowledge is seen.
+
+A core reset clears the ``clk`` side's acknowledge. To stop the front end from
+mistaking that for the end of an access, the ``clk`` side comes out of reset
+with a flag set that it clears only once it sees the synchronized request low,
+and it serves nothing while the flag is set. The flag crosses to ``reg_clk``.
+The front end repeats an access that was not answered, and starts a new one only
+when both the flag and the acknowledge are low.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the south edge and drives one tree. The buffer and ring
+macros hang on it through an early tap (see Early macro clock). ``reg_clk``
+drives only the register port's front end. Both resets are synchronous, since
+the ASAP7 scan flip-flops have no asynchronous reset. Registers that only carry
+data have no reset.
+
+Clock gates (``ICGx1``, with ``scan_en`` on the test enable) gate each window
+entry, each return queue entry, the configuration registers and the counters.
+
+Early macro clock
+~~~~~~~~~~~~~~~~~
+
+The macros need 50 ps of hold at their inputs, 55 ps with the 10% derate of
+their typical-only view, and B0 adds 10 ps of hold uncertainty. A path from a
+flip-flop to a macro input at FF is about 20 ps, so the macro clock must arrive
+about 45 ps before the flip-flops' at FF. We build that as a tap on the tree
+that reaches the macros early, and not with delay cells, because the 4,200
+macro inputs at five delay buffers each would break the 7% hold-buffer limit.
+The same tap is about 80 ps early at SS, which every path into a macro loses
+and every path out of one gains.
+
+Timing budgets
+--------------
+
+At SS a stage has 909 ps less 25 ps of setup uncertainty, less 5% derate, about
+840 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Path
+     - Content
+     - Budget at SS
+   * - Pick loop
+     - flag registers, eligibility, age matrix AND, grant registers
+     - 840 ps
+   * - Buffer read
+     - macro clock to output (240 ps derated, 80 ps early), 8:1 mux, up to
+       250 um of wire, output register
+     - 840 ps plus the 80 ps tap
+   * - Return write
+     - queue select, slot and data mux, 190 um of wire to the lowest macro
+       row, 55 ps derated setup, 80 ps early clock
+     - 700 ps
+   * - Decision input
+     - 360 ps outside, input register at the west edge
+     - 480 ps
+   * - Memory ports
+     - 450 ps outside each way, one register at the port
+     - 390 ps
+   * - Cell output
+     - output register at the east edge, 360 ps outside
+     - 480 ps
+
+Floorplan
+---------
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The plan's estimate is about 15,000 flip-flops and 11,500 um2 of standard cells.
+The macros take 16 x 33.25 x 46.8 = 24,898 um2 and 2 x 16.72 x 42.0 = 1,404 um2,
+26,302 um2 together. At 66% utilization (cells, taps and macros over the core)
+the core is 37,800 / 0.66 = 57,300 um2, which at 1.4:1 is 283 x 202 um with the
+long edges north and south. The outline is fixed at RTL freeze from the first
+full pass, with the measured cell area in place of the estimate.
+
+Macro array
+~~~~~~~~~~~
+
+The return data comes in at the north edge and fans out to all sixteen buffer
+macros, and the read mux converges on the east edge, so the buffer sits on the
+east side between the two. It has four columns of four macros, x 84 to 265 um.
+The macros' pins are on their west edge, so the columns face each other in
+pairs: the west column of each pair is mirrored, and the 20 um channel between
+the two columns carries that half's 256-bit write bus down from the return
+register and its eight-bank read mux. The first pair holds the low halves (bits
+255:0), the second the high halves, and a bank's two macros sit in the same
+row of both pairs. The array needs 4 x 33.25 + 2 x 20 = 173 um, plus 2 um
+keep-outs on its outer edges and between the pairs, 181 um. The output register
+stands in the 18 um strip east of the array, and the mux results cross the
+high pair on M6.
+
+The return queue sits at the north ends of the channels. The window, bank
+timers and request ports sit north-west under the request pins. The intake and
+the two ring macros sit west, with the ring pins facing the intake, and the
+register port sits south-west. The west region of 84 x 202 um holds about 9,500
+um2 of cells, about 61% locally. The channels keep 25% of their area free for
+the B0 fixes.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - west
+     - ``dec_valid``, ``dec_data``
+   * - north
+     - ``memN_*`` and ``mem_ret_*``
+   * - east
+     - ``cell_*``
+   * - south
+     - clocks, resets, ``reg_*``, ``scan_*``
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, straps on M5, M6 and M7, and the top's M8 and M9
+mesh modelled over the block. The macros connect from their M4 supply pins to
+the M5 straps. Signals stay on M1 to M7. Static IR drop is computed with 3.5 mW
+for each 64x256 macro and 2 mW for each 256x64, and fed at assumed bump sites on
+M9 on a 40 um grid over the block. The limit is 2% of the supply per rail.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop (``SDFH*``). There are sixteen chains: one
+for the ``reg_clk`` domain and fifteen for ``clk``, stitched by location after
+the first global placement. No chain ends on a synchronizer's first stage. In
+``shift`` both clocks run at 100 MHz and ``scan_en`` is high. The ``SDFHx1``
+cells have only an inverted output, so a chain inverts the pattern at each such
+cell, and the scan shift simulation counts that.
+
+B0 margins
+----------
+
+B0 raises the hold uncertainty from 5 to 10 ps and cuts the transition limit
+from 120 to 90 ps, by a script on the routed A0 database that may touch at most
+3% of the instances, about 2,400. B0 freezes the clock tree, so the early macro
+tap is sized for B0's hold from the start. The A0 flow repairs hold with at
+least 5 ps of margin in both modes, so that B0's extra uncertainty finds no new
+hold miss, and sets its slew margin from the B0 dry run's count of nets between
+90 and 120 ps.
