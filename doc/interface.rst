@@ -237,9 +237,12 @@ transfer. The controller must raise ``memN_ready`` within 512 cycles of
 need not wait for ``memN_valid``. While ``rst_n`` is low and for 1,024 edges
 after the core reset ends, every ``memN_valid`` is low.
 
-Each window entry leads to at most one request. A request whose slot's exit read
-has already started when it transfers (see Exit read) is counted in
-``CNT_LATE_ACCEPTS``, and its return will be dropped as late.
+Each window entry leads to at most one request. A transfer marks its slot
+requested only when the slot is present and holds the request's lap. A request
+whose slot's exit read has already started when it transfers (see Exit read) is
+counted in ``CNT_LATE_ACCEPTS``, and its return will be dropped, as late, or as
+stale if the slot has been taken again. A transfer at edge *t* + L - 4 or later
+is an ordinary fetch, but its return can never be written in time.
 
 DRAM timing at the port
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -330,9 +333,16 @@ of Q(n) passes the check against S(n). At edge *n*, in this order:
    and counted in ``CNT_RET_OVERFLOW``.
 
 So a return sampled at edge *r* is written at edge *r* + 2 at the earliest. For
-a decision taken at edge *t*, a return sampled at *r* <= *t* + L - 4 into an
-empty queue is always written in time. A return sampled at *t* + L - 3 is
-always late, because its only write chance falls on its own exit read's bank.
+a decision taken at edge *t*, a return sampled at *r* <= *t* + L - 4 that finds
+no return ahead of it in the queue is always written in time. A return sampled
+at *t* + L - 3 is always late, because its only write chance falls on its own
+exit read's bank.
+
+The queue writes one return at every edge unless every queued return is in the
+exit read's bank. A run of returns one per edge all to one bank therefore grows
+it by one entry every eight edges, and the first return dropped as overflow is
+the 59th or 60th of such a run, depending on the phase of the exit read. Returns
+spread over two or more banks do not fill it.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -527,7 +537,9 @@ Core reset (``rst_n``)
 
 While ``rst_n`` is low, every ``memN_valid``, ``memN_refresh`` and
 ``cell_valid`` is low, decisions and returns are ignored, and no register access
-is carried out. At the end of the reset every register and counter holds its
+is carried out. A request that the controller takes at the first edge of a core
+reset is not counted, and its return is dropped like any other return of a
+request from before the reset. At the end of the reset every register and counter holds its
 reset value (so the block is disabled), the slot table, the window and the
 return queue are empty, and for 1,024 edges no request is presented, so that
 returns for requests taken before the reset find no requested slot and are

@@ -246,7 +246,9 @@ One return can arrive at every edge and the queue writes one at every edge,
 except when every queued return is in the exit's bank. The exit visits each
 bank once in eight edges, so a run of returns all to one bank, one per edge,
 grows the queue by one entry every eight edges. With eight entries the first
-return dropped is the 60th of such a run. Returns that step by two banks, or
+return dropped is the 59th or 60th of such a run, depending on the phase of the
+exit read (found by a search over orders and phases, and shown by the protocol
+model at three entries). Returns that step by two banks, or
 spread over two banks at random, never reach more than a few entries. The
 controller merges four channels onto one return port, so runs of one per edge
 do occur, but 60 returns in a row to one of the eight banks do not, since they
