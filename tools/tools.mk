@@ -1,0 +1,26 @@
+# Tool command lines of the pfb build: gatesyn synthesizes, laypnr lays out.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+
+# The layout flow runs on laypnr in place of openroad.
+export OPENROAD_EXE := $(shell command -v $(LAYPNR))
+
+# synthesis
+SYNTH_LIBERTY = \
+  $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram_256x64.lib
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+define run_synthesis
+	mkdir -p $(SYNTH)
+	env DESIGN_NAME=$(DESIGN) WINDOW_DEPTH=$(WINDOW_DEPTH) \
+	  SYNTH_SOURCES="$(abspath $(RTL))" SYNTH_SDC=$(abspath $(SDC)) \
+	  SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  SYNTH_THREADS=$(THREADS) SYNTH_NETLIST=$(abspath $@) \
+	  SYNTH_REPORTS=$(abspath $(SYNTH)) SYNTH_STAGES=$(abspath $(BUILD))/synth_stages \
+	  $(GATESYN) --run-record $(abspath $(SYNTH))/record.json tools/synth.tcl \
+	  > $(SYNTH)/synth.log 2>&1 || (tail -20 $(SYNTH)/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH)/synth.log
+endef
