@@ -1,0 +1,112 @@
+# pfb build: synthesis, then the layout stages of OpenROAD-flow-scripts
+
+DESIGN := pfb
+THREADS := 8
+
+# The window depth is the RTL's own default, so that every tool sees one design.
+WINDOW_DEPTH := $(shell sed -n 's/.*parameter int WINDOW_DEPTH = \([0-9]*\).*/\1/p' rtl/pfb.sv)
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+BUILD := build/$(DESIGN)
+RESULTS := $(BUILD)/results/asap7/$(DESIGN)/base
+REPORTS := $(BUILD)/reports/asap7/$(DESIGN)/base
+LOGS := $(BUILD)/logs/asap7/$(DESIGN)/base
+SYNTH := $(BUILD)/synth
+STAMPS := $(BUILD)/stamps
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := constraints/pfb_func.sdc
+SHIFT_SDC := constraints/pfb_shift.sdc
+FLOW_CONFIG := flow/config.mk
+
+include tools/tools.mk
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(THREADS)
+
+.PHONY: all synth floorplan place cts route final clean FORCE
+all: final
+
+# stage inputs
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stamp holds a hash of the inputs and is rewritten only when it differs,
+# so a fresh checkout over a kept build folder reuses every finished stage.
+SYNTH_INPUTS := $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
+FLOORPLAN_INPUTS := $(FLOW_CONFIG) $(wildcard flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl)
+PLACE_INPUTS := $(wildcard flow/place_repair.tcl flow/place_legalize.tcl flow/place_report.tcl flow/report.tcl flow/scan_stitch.tcl)
+CTS_INPUTS := $(wildcard flow/cts_pre.tcl flow/cts_post.tcl flow/report.tcl) $(SDC)
+ROUTE_INPUTS := $(wildcard flow/route_report.tcl flow/report.tcl)
+FINAL_INPUTS := flow/final_rc.tcl
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(THREADS) $(WINDOW_DEPTH)"; sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis
+synth: $(RESULTS)/1_synth.odb
+
+$(SYNTH)/$(DESIGN).v: $(STAMPS)/synth.sha
+	$(run_synthesis)
+
+$(RESULTS)/1_synth.odb: $(SYNTH)/$(DESIGN).v
+	mkdir -p $(RESULTS)
+	cp $< $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth
+
+# floorplan: outline, macros, pins, taps and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
+	$(FLOW) do-floorplan
+
+# placement, with its DEF, netlist and picture
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+place: $(RESULTS)/3_place.odb $(REPORTS)/3_place.png
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
+	$(FLOW) do-place
+
+$(REPORTS)/3_place.png: $(RESULTS)/3_place.odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/3_place.def PICTURE=$@ PICTURE_LEFS="$(PICTURE_LEFS)" \
+	  openroad -no_init -exit flow/picture.tcl > $(LOGS)/3_place_picture.log 2>&1
+
+# clock tree
+cts: place $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	$(FLOW) do-cts
+
+# routing, global first
+route: cts $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
+	$(FLOW) do-route
+
+# final database, DEF and GDS
+FINAL := $(BUILD)/final
+
+final: route $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds
+
+$(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds &: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.def $(FINAL)/$(DESIGN).def
+	cp $(RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds
+
+clean:
+	rm -rf $(BUILD)
+
+# simulations of the layout, equivalence, protocol models and checks
+include tools/scan_sim.mk
+include tools/equiv.mk
+include model/model.mk
+include ci.mk

@@ -1,0 +1,39 @@
+# Continuous integration and the whole sign-off
+
+SIGNOFF_CONFIG := signoff/pfb.toml
+CI_CHECKS := lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-layout check-floorplan check-flow check-targets signoff
+
+# RTL, testbench and the reference model
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci-function
+	python3 -m pytest -q tests
+
+# the full-size flow, then its checks
+ci-layout: final
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/ci-early
+	$(MAKE) --no-print-directory check-floorplan check-flow
+	$(MAKE) --no-print-directory equiv scan-shift reset-x
+
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+
+# checks of the placed design, the routed flow and the targets sign-off does not measure
+CHECK_DEF ?= $(firstword $(wildcard $(RESULTS)/6_final.def $(RESULTS)/5_route.def $(RESULTS)/3_place.def))
+
+check-floorplan: $(RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config $(FLOW_CONFIG) \
+	  --rtl rtl --platform $(PLATFORM_DIR)
+
+check-flow: final
+	python3 scripts/check_flow.py
+
+check-targets: final
+	python3 scripts/check_targets.py outline vt hold_buffers clock b0 --def $(CHECK_DEF) \
+	  --sdc $(SDC) --shift-sdc $(SHIFT_SDC) --work $(BUILD)/targets --platform $(PLATFORM_DIR)
+
+# Rebuilds the design from its sources and runs the whole sign-off and the own checks.
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory scan-shift reset-x check-targets

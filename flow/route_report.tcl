@@ -1,0 +1,2 @@
+source $::env(PFB_FLOW)/report.tcl
+stage_report 5_1_grt -global_routing
