@@ -1,9 +1,11 @@
-// Fetch window. Taken decisions wait here, with their channel and bank kept
-// one-hot, until their channel picks them or the fetch guard drops them. Each
-// cycle every channel grants its oldest eligible entry, judged by a pairwise age
-// matrix against the registered bank and channel flags. The grant register
-// removes the entry in the next cycle, while its address and tag are read out
-// to the request port.
+// Fetch window. Taken decisions wait here until their channel picks them or
+// the fetch guard drops them. Each entry keeps a candidate flag (valid, not
+// expired, bank open), which we look up a cycle ahead from the timers' next
+// state, and a row of registers marking the older entries of its channel. The
+// pick therefore starts from registers: an entry is granted when it is a
+// candidate, its channel is ready and no older candidate of its channel is
+// left. The grant register removes the entry in the next cycle, while its
+// address and tag are read out to the request port.
 module pfb_window #(
   parameter int WINDOW_DEPTH = 96
 ) (
@@ -30,14 +32,20 @@ module pfb_window #(
 
   localparam int N = WINDOW_DEPTH;
 
+  // The candidate flags are held in equal copies, one for each group of rows,
+  // so that no copy has to reach the whole matrix.
+  localparam int COPIES = 4;
+  localparam int GROUP = (N + COPIES - 1) / COPIES;
+
   // Entry state
-  logic [N-1:0]       valid;
-  logic [N-1:0]       expired;
-  logic [N-1:0]       grant;
-  logic [N-1:0][26:0] entry_addr;
-  logic [N-1:0][10:0] entry_tag;
-  logic [N-1:0][3:0]  entry_channel;
-  logic [N-1:0][15:0] entry_bank;
+  logic [N-1:0]             valid;
+  logic [N-1:0]             expired;
+  logic [COPIES-1:0][N-1:0] candidate;
+  logic [N-1:0]             grant;
+  logic [N-1:0][26:0]       entry_addr;
+  logic [N-1:0][10:0]       entry_tag;
+  logic [N-1:0][3:0]        entry_channel;
+  logic [3:0][N-1:0]        channel_member;
 
   // Fetch guard deadline
   // A grant takes two more edges to reach the port, so an entry is last
@@ -61,13 +69,10 @@ module pfb_window #(
 
   // Free entry select
   // The lowest free entry is found a cycle ahead, from the next valid vector,
-  // so that an insert reaches the entry and age-row clock gates straight from
-  // registers.
+  // so that an insert reaches the entry clock gates straight from registers.
   logic [N-1:0] valid_next;
   logic [N-1:0] next_free;
-  logic [N-2:0] next_row_skipped;
   logic [N-1:0] free_entry;
-  logic [N-2:0] row_skipped;
   logic [N-1:0] insert;
 
   always_comb begin
@@ -79,42 +84,26 @@ module pfb_window #(
     end
   end
 
-  // An age row changes only for an insert at or above its own index, so a
-  // row is skipped when the free entry lies below it.
-  always_comb begin
-    logic below;
-    below = 1'b0;
-    for (int i = 0; i < N - 1; i++) begin
-      next_row_skipped[i] = below;
-      below = below | ~valid_next[i];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_entry <= N'(1);
-      row_skipped <= ~(N-1)'(1);
     end else begin
       free_entry <= next_free;
-      row_skipped <= next_row_skipped;
     end
   end
 
   assign insert = free_entry & {N{insert_valid}};
 
-  // Insert fields, precomputed for the pick
-  logic [3:0]  insert_channel;
-  logic [15:0] insert_bank;
+  // Entries
+  logic [3:0] insert_channel;
 
   assign insert_channel = 4'b0001 << insert_address[1:0];
-  assign insert_bank = 16'h0001 << insert_address[5:2];
 
   for (genvar i = 0; i < N; i++) begin : g_entry
     logic        entry_clk;
     logic [26:0] addr;
     logic [10:0] tag;
     logic [3:0]  channel;
-    logic [15:0] bank;
 
     pfb_clock_gate u_gate (
       .clk       (clk),
@@ -127,80 +116,126 @@ module pfb_window #(
       addr <= insert_address[28:2];
       tag <= insert_tag;
       channel <= insert_channel;
-      bank <= insert_bank;
     end
 
     assign entry_addr[i] = addr;
     assign entry_tag[i] = tag;
     assign entry_channel[i] = channel;
-    assign entry_bank[i] = bank;
   end
 
-  // Age matrix
-  // Row i holds one bit per younger index j: entry i is older than entry j.
-  // An insert makes its entry the youngest, so its column sets and its row clears.
-  for (genvar i = 0; i < N - 1; i++) begin : g_age
-    logic          row_clk;
-    logic [N-1:i+1] older;
-
-    pfb_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (insert_valid & ~row_skipped[i]),
-      .scan_en   (scan_en),
-      .gated_clk (row_clk)
-    );
-
-    always_ff @(posedge row_clk) begin
-      older <= insert[N-1:i+1] | (older & {(N-1-i){~insert[i]}});
-    end
-  end
-
-  // Blocking matrix
-  // blocked_by[i][j]: entry j is older than entry i on the same channel.
-  logic [N-1:0][N-1:0] blocked_by;
-
-  for (genvar i = 0; i < N; i++) begin : g_block_row
-    for (genvar j = 0; j < N; j++) begin : g_block
-      if (j < i) begin : g_lower
-        assign blocked_by[i][j] = g_age[j].older[i] & |(entry_channel[i] & entry_channel[j]);
-      end else if (j > i) begin : g_upper
-        assign blocked_by[i][j] = ~g_age[i].older[j] & |(entry_channel[i] & entry_channel[j]);
-      end else begin : g_self
-        assign blocked_by[i][j] = 1'b0;
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < N; i++) begin
+        channel_member[c][i] = entry_channel[i][c];
       end
     end
   end
 
-  // Channel readiness
+  // Older entries of the same channel
+  // Row i marks the entries that are older than entry i and on its channel,
+  // without its own bit. An insert loads its own row with the entries of its
+  // channel and clears its column in the other rows, as it is the youngest.
+  // The rows replace an age matrix and a channel compare for each pair, so the
+  // pick reads one register for each pair and each row stays local.
+  logic [N-1:0] same_channel;
+  logic [N-1:0] blocked;
+  logic         matrix_clk;
+
+  assign same_channel = (channel_member[0] & {N{insert_channel[0]}}) |
+                        (channel_member[1] & {N{insert_channel[1]}}) |
+                        (channel_member[2] & {N{insert_channel[2]}}) |
+                        (channel_member[3] & {N{insert_channel[3]}});
+
+  pfb_clock_gate u_matrix_gate (
+    .clk       (clk),
+    .enable    (insert_valid),
+    .scan_en   (scan_en),
+    .gated_clk (matrix_clk)
+  );
+
+  for (genvar i = 0; i < N; i++) begin : g_row
+    logic [N-1:0] older;
+
+    if (i == 0) begin : g_first
+      logic [N-1:1] upper;
+
+      always_ff @(posedge matrix_clk) begin
+        upper <= insert[i] ? same_channel[N-1:1] : upper & ~insert[N-1:1];
+      end
+
+      assign older = {upper, 1'b0};
+    end else if (i == N - 1) begin : g_last
+      logic [N-2:0] lower;
+
+      always_ff @(posedge matrix_clk) begin
+        lower <= insert[i] ? same_channel[N-2:0] : lower & ~insert[N-2:0];
+      end
+
+      assign older = {1'b0, lower};
+    end else begin : g_middle
+      logic [N-1:i+1] upper;
+      logic [i-1:0]   lower;
+
+      always_ff @(posedge matrix_clk) begin
+        upper <= insert[i] ? same_channel[N-1:i+1] : upper & ~insert[N-1:i+1];
+        lower <= insert[i] ? same_channel[i-1:0] : lower & ~insert[i-1:0];
+      end
+
+      assign older = {upper, 1'b0, lower};
+    end
+
+    assign blocked[i] = |(candidate[i / GROUP] & older);
+  end
+
+  // Candidates of the next cycle
+  // bank_open holds the timers' flags of the next cycle. An inserted entry
+  // looks up its bank from the insert fields, the others from their own.
+  logic [N-1:0] keep;
+  logic [N-1:0] deadline_hit;
+  logic [N-1:0] bank_ready;
+  logic         insert_ready;
+  logic [N-1:0] candidate_next;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      logic [3:0] bank_hit;
+      for (int c = 0; c < 4; c++) begin
+        bank_hit[c] = bank_open[c][entry_addr[i][3:0]];
+      end
+      bank_ready[i] = |(entry_channel[i] & bank_hit);
+      deadline_hit[i] = entry_tag[i][8:0] == deadline;
+    end
+  end
+
+  assign insert_ready = ~expire_on_insert & bank_open[insert_address[1:0]][insert_address[5:2]];
+  assign keep = valid & ~grant & ~expired;
+  assign candidate_next = (insert & {N{insert_ready}}) | (keep & ~deadline_hit & bank_ready);
+  assign valid_next = keep | insert;
+
+  // Pick
   // A channel rests while its grant is in flight, while its request waits,
-  // and in the cycle after a transfer, when the timers take the restart.
-  // These flags arrive late through their fan-out, so they gate each entry
-  // after its bank lookup and not before it.
-  logic [3:0] channel_ready;
+  // and in the cycle after a transfer, when the timers take the restart. Its
+  // readiness gates the pick last, as it comes from other units.
+  logic [3:0]   channel_ready;
+  logic [N-1:0] entry_ready;
+  logic [N-1:0] pick;
+  logic [3:0]   channel_pick;
 
   assign channel_ready = channel_open & ~grant_valid & ~request_waiting & ~accept_valid;
 
-  // Pick
-  logic [N-1:0]      eligible;
-  logic [N-1:0]      pick;
-  logic [3:0][N-1:0] channel_member;
+  assign entry_ready = (channel_member[0] & {N{channel_ready[0]}}) |
+                       (channel_member[1] & {N{channel_ready[1]}}) |
+                       (channel_member[2] & {N{channel_ready[2]}}) |
+                       (channel_member[3] & {N{channel_ready[3]}});
 
-  for (genvar i = 0; i < N; i++) begin : g_pick
-    logic [3:0] bank_hit;
-
-    for (genvar c = 0; c < 4; c++) begin : g_hit
-      assign bank_hit[c] = |(entry_bank[i] & bank_open[c]);
-      assign channel_member[c][i] = entry_channel[i][c];
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      pick[i] = candidate[i / GROUP][i] & ~blocked[i] & entry_ready[i];
     end
-
-    assign eligible[i] = valid[i] & ~expired[i] & |(entry_channel[i] & channel_ready & bank_hit);
-    assign pick[i] = eligible[i] & ~|(eligible & blocked_by[i]);
   end
 
-  logic [3:0] channel_pick;
-
   for (genvar c = 0; c < 4; c++) begin : g_channel_pick
-    assign channel_pick[c] = |(eligible & channel_member[c]);
+    assign channel_pick[c] = channel_ready[c] & |(candidate[c % COPIES] & channel_member[c]);
   end
 
   // Grant read-out
@@ -209,8 +244,8 @@ module pfb_window #(
       grant_addr[c] = '0;
       grant_tag[c] = '0;
       for (int i = 0; i < N; i++) begin
-        grant_addr[c] = grant_addr[c] | ({27{grant[i] & entry_channel[i][c]}} & entry_addr[i]);
-        grant_tag[c] = grant_tag[c] | ({11{grant[i] & entry_channel[i][c]}} & entry_tag[i]);
+        grant_addr[c] = grant_addr[c] | ({27{grant[i] & channel_member[c][i]}} & entry_addr[i]);
+        grant_tag[c] = grant_tag[c] | ({11{grant[i] & channel_member[c][i]}} & entry_tag[i]);
       end
     end
   end
@@ -218,21 +253,10 @@ module pfb_window #(
   // Entry removal and expiry
   // An expired entry leaves after one cycle, as a guard drop unless it also
   // sits in the grant register. Only one slot matches the deadline per cycle.
-  logic [N-1:0] keep;
-  logic [N-1:0] deadline_hit;
-
-  for (genvar i = 0; i < N; i++) begin : g_expiry
-    assign deadline_hit[i] = entry_tag[i][8:0] == deadline;
-  end
-
-  assign keep = valid & ~grant & ~expired;
-  assign valid_next = keep | insert;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
       expired <= '0;
-      grant <= '0;
       grant_valid <= '0;
       full <= 1'b0;
       empty <= 1'b1;
@@ -240,12 +264,20 @@ module pfb_window #(
     end else begin
       valid <= valid_next;
       expired <= (insert & {N{expire_on_insert}}) | (keep & deadline_hit);
-      grant <= pick;
       grant_valid <= channel_pick;
       full <= &valid_next;
       empty <= ~|valid_next;
       guard_drop <= |(valid & expired & ~grant);
     end
+  end
+
+  // The candidates and the grant take no reset, which keeps the late core
+  // reset input off the pick. A reset closes every channel (channel_open and
+  // the fetch hold), so nothing is picked before both have reloaded from the
+  // cleared valid vector.
+  always_ff @(posedge clk) begin
+    candidate <= {COPIES{candidate_next}};
+    grant <= pick;
   end
 
 endmodule
