@@ -1,7 +1,7 @@
 // Maipo-PFB lookahead prefetch buffer, one egress slice
 
 module pfb #(
-  parameter int WINDOW_DEPTH = 96
+  parameter int WINDOW_DEPTH = 80
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -89,7 +89,6 @@ module pfb_regs (
   logic write_t_faw;
   logic write_t_refi;
   logic write_t_rfc;
-  logic static_write;
 
   assign write_access = access_valid & access_write;
   assign static_open = write_access & ~enable & idle;
@@ -105,8 +104,6 @@ module pfb_regs (
   assign write_t_refi = static_open & (access_addr == ADDR_T_REFI);
   assign write_t_rfc = static_open & (access_addr == ADDR_T_RFC);
 
-  assign static_write = write_latency | write_fetch_guard | write_t_rc | write_t_rrd_s | write_t_rrd_l | write_t_faw | write_t_refi | write_t_rfc;
-
   // Control
   // The timers need the next value to drop memN_refresh with the disable.
   assign enable_next = rst_n & (write_control ? access_wdata[0] : enable);
@@ -120,16 +117,9 @@ module pfb_regs (
   end
 
   // Static registers
-  logic static_clk;
-
-  pfb_clock_gate u_static_gate (
-    .clk       (clk),
-    .enable    (static_write | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (static_clk)
-  );
-
-  always_ff @(posedge static_clk) begin
+  // These few flops take plain enables. A clock gate opened by the reset would
+  // carry the rst_n port's budget to a gate that is clocked early.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       latency <= 9'd480;
       fetch_guard <= 8'd32;

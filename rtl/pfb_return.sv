@@ -341,11 +341,14 @@ module pfb_return (
   end
 
   // Idle flag
+  // The input register is left out: a return that passes the check needs a
+  // present slot, which keeps the block busy anyway, and one that fails never
+  // enters the queue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retq_empty <= 1'b1;
     end else begin
-      retq_empty <= !(|entry_valid) && !arrival_valid;
+      retq_empty <= !(|entry_valid);
     end
   end
 
