@@ -311,7 +311,8 @@ The check
 A return for tag ``{lap, slot}`` passes the check against the slot table when
 its slot is present (a decision was taken there and its exit read has not
 started), holds that lap, has been requested (a transfer for it happened before
-its exit read) and is not yet filled.
+its exit read, and no later than the edge at which the return was sampled) and
+is not yet filled.
 
 Queue order, cycle by cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -510,7 +511,9 @@ Static registers and idle
 of them is taken only while ``ENABLE`` is 0 and ``IDLE`` is 1; otherwise it is
 acknowledged and ignored. ``IDLE`` is 1 when no slot is present, the window and
 the return queue are empty and no request is waiting or on its way to a port.
-``CONTROL`` can be written at any time. ``T_REFI`` must exceed ``T_RFC`` +
+A return that fails the check never enters the queue, so returns of requests
+from before a core reset do not make the block busy. ``CONTROL`` can be written
+at any time. ``T_REFI`` must exceed ``T_RFC`` +
 ``T_RC`` + 8, and every timing register must be at least 1. The block does not
 enforce either rule. A channel transfers at most once every four edges, so
 spacing values below 4 act as 4. Counters and ``IDLE`` follow their events by
