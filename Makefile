@@ -76,7 +76,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 
 $(REPORTS)/3_place.png: $(RESULTS)/3_place.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/3_place.def PICTURE=$@ PICTURE_LEFS="$(PICTURE_LEFS)" \
-	  openroad -no_init -exit flow/picture.tcl > $(LOGS)/3_place_picture.log 2>&1
+	  PICTURE_RESOLUTION=0.4 openroad -no_init -exit flow/picture.tcl > $(LOGS)/3_place_picture.log 2>&1
 
 # clock tree
 cts: place $(RESULTS)/4_cts.odb
@@ -93,7 +93,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 # final database, DEF and GDS
 FINAL := $(BUILD)/final
 
-final: route $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds
+final: route $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).png
 
 $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds &: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(FLOW) do-finish
@@ -101,6 +101,11 @@ $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds &: $(RESULTS)/5_route.odb $(STAMPS
 	mkdir -p $(FINAL)
 	cp $(RESULTS)/6_final.def $(FINAL)/$(DESIGN).def
 	cp $(RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds
+
+# the routed picture that runs/ and the README show
+$(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE=$@ PICTURE_LEFS="$(PICTURE_LEFS)" \
+	  PICTURE_RESOLUTION=0.8 openroad -no_init -exit flow/picture.tcl > $(LOGS)/6_final_picture.log 2>&1
 
 clean:
 	rm -rf $(BUILD)

@@ -82,15 +82,6 @@ set_input_delay {*}$port_clock -min 0 $register_inputs
 set_output_delay {*}$port_clock -max 4000 $register_outputs
 set_output_delay {*}$port_clock -min 0 $register_outputs
 
-# static registers
-# LATENCY, FETCH_GUARD and the DRAM timing registers take writes only while the
-# block is disabled and idle, and enabling it takes another register access
-# many core cycles later, so the logic they feed gets two cycles.
-set static_registers [get_cells -hierarchical {*latency[*]* *fetch_guard[*]* *t_rc[*]* \
-    *t_rrd_s[*]* *t_rrd_l[*]* *t_faw[*]* *t_refi[*]* *t_rfc[*]*}]
-set_multicycle_path 2 -setup -from $static_registers
-set_multicycle_path 1 -hold -from $static_registers
-
 # clock crossings
 # The register port crosses between reg_clk and clk by a four-phase handshake
 # through two-flop synchronizers, and its address, data and read data stay still

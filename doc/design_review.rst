@@ -22,9 +22,10 @@ from a second reading of the plan and the requirements.
        transfers 3 cycles after the first (tRC 51), and picks every 3 cycles
        put five activates in 12 cycles (tFAW 24).
      - high
-     - The grant charges bank, group and a tFAW slot, the transfer restarts
-       them, and the flags are registered from the timers' next state. A
-       channel is closed from its grant to the cycle after its transfer.
+     - The transfer restarts bank, group and tFAW timers, the pick follows
+       the timers' next state, and a channel is closed from its grant to the
+       cycle after its transfer, so no pick can use a flag from before the
+       transfer.
      - JESD79-4 checker on every request stream in every run; ``timing``
        (same-bank and four-activate streams, ready high and random)
    * - R2

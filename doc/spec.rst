@@ -64,8 +64,9 @@ Each unit is one module. The top, ``pfb``, only connects them.
    * - ``pfb_slots``
      - 512 entries of present, lap, requested and filled, in flip-flops.
    * - ``pfb_window``
-     - ``WINDOW_DEPTH`` entries, the pairwise age matrix, four pickers and the
-       one-hot grant registers.
+     - ``WINDOW_DEPTH`` entries (80), a row of age registers per entry, the
+       registered candidate flags, four pickers and the one-hot grant
+       registers.
    * - ``pfb_bank_timers``
      - One per channel: sixteen tRC timers, four tRRD_L timers, one tRRD_S
        timer, four tFAW timers and the refresh count.
@@ -102,8 +103,9 @@ west edge.
    * - *t*
      - decision registered, slot and lap assigned
    * - *t* + 1
-     - slot table entry written, window entry written, ring written (or at
-       *t* + 2, see below)
+     - slot table entry and window entry written
+   * - *t* + 2 or *t* + 3
+     - ring written (see below)
    * - *k*, *k* + 1
      - pick in cycle *k* (from edge *k* to *k* + 1), grant registered at *k* + 1
    * - *k* + 2
@@ -122,10 +124,10 @@ west edge.
      - cell on the east-edge output register
 
 The ring macros are single-port. The exit reads one slot and the intake writes
-one slot at every edge, and the two slots differ by L - 1 less the exit's read
-lead. When that difference is even, both fall in the same macro at every edge,
-so every ring write is delayed by one cycle through a 64-bit holding register,
-which puts it in the other macro. When it is odd they never collide. LATENCY 256
+one slot at every edge. The exit's read lead is one edge (the macro address is
+registered at *t* + L - 2), and a decision is written at *t* + 2 when L is even
+and at *t* + 3 when L is odd, through a 64-bit holding register. Either way the
+write falls in the other macro from the exit read of the same edge. LATENCY 256
 and 257 exercise the two cases.
 
 Scheduler
@@ -134,20 +136,24 @@ Scheduler
 Window and pick
 ~~~~~~~~~~~~~~~
 
-Each window entry keeps its address, tag, a one-hot channel, a one-hot bank
-within the channel, and an expired flag, all in registers. An age matrix keeps,
-for every pair of entries, which one is older. An entry is eligible for its
-channel when it is valid and not expired, its bank's flag is open, and its
-channel is open. The pick is then a one-hot AND of each eligible entry with the
-absence of any older eligible entry of the same channel, and is registered as
-the grant. The loop from the flag registers through the age matrix to the grant
-registers is one cycle, as the requirements fix it.
+Each window entry keeps its address, tag, a one-hot channel and an expired
+flag in registers, and a registered candidate flag: valid, not expired, and its
+bank open, looked up a cycle ahead from the bank timers' next state. Each entry
+also has a row of age registers that marks every older entry of its own
+channel; an insertion loads the new entry's row and clears its column in the
+others. The pick for an entry is then the AND of its candidate flag, its
+channel's readiness and the absence of any marked entry that is also a
+candidate, and it is registered as the grant. The loop from the candidate
+registers to the grant registers is one cycle, as the requirements fix it. The
+candidate flags are kept in four copies, one per quarter of the rows, to cut
+their fanout.
 
 A channel is closed while its grant is in flight, while its request waits at
-the port, and in the cycle after a transfer. The timers charge the bank, group
-and tFAW slot from the grant and restart them at the transfer, and the flags
-are registered from the timers' next state, so the spacing rules hold between
-transfers whatever ``memN_ready`` does (review findings R1 and R8).
+the port, and in the cycle after a transfer. The transfer restarts the bank,
+group and tFAW timers of its channel, and the candidate flags follow the
+timers' next state, so the spacing rules hold between transfers whatever
+``memN_ready`` does (review findings R1 and R8). The grant itself charges no
+timer, because the channel stays closed until after the transfer.
 
 A chosen entry makes its channel, and so its bank, ineligible in the next
 cycle. With ``memN_ready`` always high a channel transfers at most once every

@@ -33,10 +33,13 @@ override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFF
 export DONT_USE_CELLS
 
 # outline
-# The core holds the cells (11,500 um2 estimated) and the macros (26,300 um2)
-# at 66% utilization, 1.4 times as wide as tall. Sizes snap to 2.16 um, a
-# multiple of the row height, the site width and the M4 and M5 pitches.
-CELL_AREA = 11500
+# The core holds the cells and taps and the macros (26,300 um2) at 66%
+# utilization, 1.4 times as wide as tall. The cell area is the routed one of
+# the first full pass at WINDOW_DEPTH 80 (run d80-1 in runs/), scan, repair,
+# clock tree and taps included, where the plan had estimated 11,500 um2. Sizes
+# snap to 2.16 um, a multiple of the row height, the site width and the M4 and
+# M5 pitches.
+CELL_AREA = 16800
 MACRO_AREA = 26300
 CORE_UTILIZATION_TARGET = 0.66
 CORE_ASPECT = 1.4

@@ -22,8 +22,9 @@ UTILIZATION = 0.66
 UTILIZATION_TOLERANCE = 0.02
 BUFFER_MACRO = "fakeram7_64x256"
 RING_MACRO = "fakeram_256x64"
-ARRAY_WEST = 84.0
-ARRAY_EAST = 265.0
+# The buffer array is 181 um wide and ends 18 um short of the core's east edge.
+ARRAY_WIDTH = 181.0
+EAST_STRIP = 18.0
 CHANNEL = 20.0
 KEEPOUT = 2.0
 TOP_SIGNAL_LAYER = "M7"
@@ -162,8 +163,10 @@ def check_macros(report, layout, masters, settings, core):
             width = masters[BUFFER_MACRO].width
             west = column_x[0] - x0
             east = column_x[-1] + width - x0
-            report.check("buffer_array", abs(west - ARRAY_WEST) <= 1 and abs(east - ARRAY_EAST) <= 1,
-                         f"x {west:.1f} to {east:.1f} um in the core (plan {ARRAY_WEST:.0f} to {ARRAY_EAST:.0f})")
+            plan_east = x1 - x0 - EAST_STRIP
+            plan_west = plan_east - ARRAY_WIDTH
+            report.check("buffer_array", abs(west - plan_west) <= 1 and abs(east - plan_east) <= 1,
+                         f"x {west:.1f} to {east:.1f} um in the core (plan {plan_west:.1f} to {plan_east:.1f})")
             sides = [{layout_db.pin_side(component, masters[BUFFER_MACRO]) for component in columns[x]}
                      for x in column_x]
             facing = sides == [{"east"}, {"west"}, {"east"}, {"west"}]
@@ -301,7 +304,7 @@ def check_chains(report, layout, masters, rtl_dir):
             source, _ = driver[net]
             if master_of(source).startswith("SDFH"):
                 return source
-            if not re.match(r"^(BUF|INV|HB)", master_of(source)):
+            if not re.match(r"^(BUF|INV|CKINV|HB)", master_of(source)):
                 return None
             net = pin_net.get((source, "A"))
         return None
@@ -323,8 +326,8 @@ def check_chains(report, layout, masters, rtl_dir):
             cell = master_of(instance)
             if pin == "SE":
                 (inverted if parity else reached).add(instance)
-            elif re.match(r"^(BUF|HB|INV)", cell) and pin == "A":
-                stack.append((pin_net.get((instance, "Y")), parity ^ cell.startswith("INV")))
+            elif re.match(r"^(BUF|HB|INV|CKINV)", cell) and pin == "A":
+                stack.append((pin_net.get((instance, "Y")), parity ^ cell.startswith(("INV", "CKINV"))))
     gates = {name for name, component in layout.components.items() if component.master.startswith("ICG")}
     report.check("scan_enable_tree", reached >= flops | gates and not inverted and widest <= SCAN_ENABLE_FANOUT,
                  f"{len(reached & flops)} of {len(flops)} flops and {len(reached & gates)} of {len(gates)} clock gates "
@@ -348,7 +351,7 @@ def check_chains(report, layout, masters, rtl_dir):
                     cell = master_of(instance)
                     if cell.startswith("SDFH") and pin == "SI":
                         ends.append(instance)
-                    elif re.match(r"^(BUF|HB|INV|DLL)", cell) and pin in ("A", "D"):
+                    elif re.match(r"^(BUF|HB|INV|CKINV|DLL)", cell) and pin in ("A", "D"):
                         stack.append(pin_net.get((instance, "Q" if cell.startswith("DLL") else "Y")))
                 for instance, pin in layout.nets.get(current, []):
                     if instance == "PIN" and pin.startswith("scan_out["):

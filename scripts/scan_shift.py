@@ -15,7 +15,7 @@ from netlist_sim import fail  # noqa: E402
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 # cells that pass a chain bit through: buffers, hold delay cells, inverters and
 # lockup latches (a latch adds no shift stage)
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV|DLL)\w*_ASAP7_75t_")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV|DLL)\w*_ASAP7_75t_")
 
 
 def connections(netlist, outputs):
@@ -57,7 +57,7 @@ def trace_chain(netlist, loads, index, port_of_net):
                     out_pin = "Q" if cell.startswith("DLL") else "Y"
                     following = output_net(netlist, netlist.top.instances[name][1], out_pin)
                     if following is not None:
-                        stack.append((following, parity ^ cell.startswith("INV")))
+                        stack.append((following, parity ^ cell.startswith(("INV", "CKINV"))))
         if len(ends) != 1:
             where = order[-1] if order else f"scan_in[{index}]"
             found = ", ".join(f"{kind} {name}" for kind, name, _ in ends) or "nothing"
