@@ -6,7 +6,7 @@
 
 EQCHECK ?= eqcheck
 EQUIV_LIBERTY ?= $(SYNTH_LIBERTY)
-EQUIV_DIR = $(realpath build)/$(DESIGN)/equiv
+EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_HINTS = $(realpath $(BUILD)/synth_stages)
 EQUIV_NETLIST ?= $(RESULTS)/6_final.v
 
