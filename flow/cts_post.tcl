@@ -84,7 +84,7 @@ proc choose_tap {taps x y radius latest} {
 # Inserts a buffer that drives the pin and returns the buffer's input pin.
 proc buffer_before {cell pin x y name} {
     set buffer [insert_buffer -buffer_cell $cell -load_pins [list [$pin getName]] \
-        -location [list $x $y] -buffer_name $name -net_name $name]
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net]
     set inst [sta::sta_to_db_inst [get_cells [get_full_name $buffer]]]
     foreach input [$inst getITerms] {
         if {[$input isInputSignal]} {

@@ -467,7 +467,9 @@ while {$level == 0 || [llength $sinks] > 1} {
   foreach group [clusters $sinks $limit] {
     set name "scan_en_tree_${level}_$group_index"
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    # Nets take their own names, since netlist readers refuse a net and a cell
+    # of the same name.
+    set net [odb::dbNet_create $block "${name}_net"]
     [$buffer findITerm Y] connect $net
     set x 0
     set y 0
