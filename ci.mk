@@ -1,20 +1,21 @@
 # Continuous integration and the whole sign-off
 
 SIGNOFF_CONFIG := signoff/pfb.toml
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-layout check-floorplan check-flow check-targets signoff
+.PHONY: ci ci-function ci-layout ci-early check-floorplan check-flow check-targets signoff
 
 # RTL, testbench and the reference model
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci-function
 	python3 -m pytest -q tests
 
-# the full-size flow, then its checks
+# the full-size flow, then its checks side by side
 ci-layout: final
+	$(MAKE) --no-print-directory -j 4 ci-early check-floorplan check-flow equiv scan-shift reset-x
+
+ci-early: final
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/ci-early
-	$(MAKE) --no-print-directory check-floorplan check-flow
-	$(MAKE) --no-print-directory equiv scan-shift reset-x
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
