@@ -87,7 +87,8 @@ from a second reading of the plan and the requirements.
      - Four macro columns and two 20 um channels need 181 um with keep-outs,
        but the floorplan gave them 170 um.
      - medium
-     - The array spans x 84 to 265 um.
+     - The array is 181 um wide and ends 18 um short of the core's east
+       edge.
      - Floorplan check in CI and the placed layout picture
    * - R10
      - A 30-bit address meant 16 Gb devices, whose tRFC exceeds LATENCY 480.

@@ -342,19 +342,26 @@ Floorplan
 Size and outline
 ~~~~~~~~~~~~~~~~
 
-The plan's estimate is about 15,000 flip-flops and 11,500 um2 of standard cells.
-The macros take 16 x 33.25 x 46.8 = 24,898 um2 and 2 x 16.72 x 42.0 = 1,404 um2,
-26,302 um2 together. At 66% utilization (cells, taps and macros over the core)
-the core is 37,800 / 0.66 = 57,300 um2, which at 1.4:1 is 283 x 202 um with the
-long edges north and south. The outline is fixed at RTL freeze from the first
-full pass, with the measured cell area in place of the estimate.
+The plan's estimate was about 15,000 flip-flops and 11,500 um2 of standard
+cells. The macros take 16 x 33.25 x 46.8 = 24,898 um2 and 2 x 16.72 x 42.0 =
+1,404 um2, 26,302 um2 together. At 66% utilization (cells, taps and macros over
+the core) the estimate gave a core of 37,800 / 0.66 = 57,300 um2, 283 x 202 um
+at 1.4:1 with the long edges north and south.
+
+The first full pass at ``WINDOW_DEPTH`` 80 routed about 16,800 um2 of standard
+cells and taps (20,710 flip-flops, scan, repair, clock tree and hold buffers
+included), so the outline was refitted to (16,800 + 26,302) / 0.66 = 65,300
+um2: a core of 302.4 x 216.0 um on a 2.16 um grid, inside a 306.72 x 220.32 um
+die. This is the frozen outline.
 
 Macro array
 ~~~~~~~~~~~
 
 The return data comes in at the north edge and fans out to all sixteen buffer
 macros, and the read mux converges on the east edge, so the buffer sits on the
-east side between the two. It has four columns of four macros, x 84 to 265 um.
+east side between the two. It has four columns of four macros, 181 um wide,
+ending 18 um short of the core's east edge (x 103.4 to 284.4 um in the frozen
+core).
 The macros' pins are on their west edge, so the columns face each other in
 pairs: the west column of each pair is mirrored, and the 20 um channel between
 the two columns carries that half's 256-bit write bus down from the return
@@ -368,9 +375,10 @@ high pair on M6.
 The return queue sits at the north ends of the channels. The window, bank
 timers and request ports sit north-west under the request pins. The intake and
 the two ring macros sit west, with the ring pins facing the intake, and the
-register port sits south-west. The west region of 84 x 202 um holds about 9,500
-um2 of cells, about 61% locally. The channels keep 25% of their area free for
-the B0 fixes.
+register port sits south-west. The array stands at the south edge, which
+leaves a 28 um band along the north edge for the return queue and the request
+ports. During global placement the channels are held to 75% density, so that
+they keep room for the B0 fixes.
 
 Pins
 ~~~~
