@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow on the full-size design, at 8 threads. Slack is
 setup at SS (func mode, ``scan_en`` left free as in the flow) and hold at SS and
 FF, from the flow's own reports with extracted parasitics at the final stage
-and estimated ones before it. Area is the standard cells and taps over the core
+and estimated ones before it. Overflow is in global-route tracks, before and after the
+incremental routing of repair; detailed routing cleared it. Area is the standard cells and taps over the core
 (the macros add 26,302 um2). The records below the table say what each run
 decided.
 
@@ -42,9 +43,36 @@ decided.
      - 0
      - 75.1%
 
+   * - d80-3
+     - 80
+     - final
+     - 112,010
+     - +11.7
+     - 0
+     - 17.5 / 5.8
+     - 111, 499 after repair
+     - 0
+     - 66.0%
+   * - d80-4
+     - 80
+     - final, sign-off
+     - 112,010
+     - +11.7
+     - 0
+     - 17.5 / 5.8
+     - 111, 499 after repair
+     - 0
+     - 66.0%
+
+The routed picture ``pfb_final.png`` is made by ``flow/picture.tcl`` from the
+final DEF of d80-4 (``make`` writes it to ``build/pfb/final/pfb.png``).
+
 Records
 -------
 
 - :doc:`d96-1` the first full pass, through GDS
 - :doc:`window_depth` the choice of ``WINDOW_DEPTH``
 - :doc:`d80-1` the pass at depth 80 that sized the outline
+- :doc:`d80-3` timing closed in the flow
+- :doc:`signoff-d80-4` the first whole sign-off run
+- :doc:`mutants` the surviving mutants
