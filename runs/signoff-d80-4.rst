@@ -36,6 +36,24 @@ Excerpt of the report (``build/signoff/pfb``)::
     PASS  gatesim      22 of 22 items passed
     PASS  power        4 of 4 items passed
     PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 4.5681 % (at most 2), 32 mV at u_buffer.g_bank[1].u_high.u_macro
+            fail drop/VSS: 4.2781 % (at most 2), 29.9 mV at rebuffer12242
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  goals        2 of 2 items passed
+    ERROR record       runs/signoff.csv has no row for pfb
+    SIGNOFF FAIL pfb (not signed off): 25 passed; failed: structure, crossings, ir, record
+    figures: power_mw=149.49 setup_slack_ns=0.019049 hold_slack_ns=0.005491
+             die_area_um2=67577 core_area_um2=65318 cell_area_um2=16520
+
+structure and crossings pass since (see above). The static IR drop is more than
+twice the 2% limit at the assumed 40 um bumps, worst at the buffer macros of the
+south-east, and stands in signoff/pending. The record check needs a whole run
+with ``--record``, which this run was not.
 
 Worst slack from the sign-off timing reports (ns)::
 
