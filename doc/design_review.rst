@@ -26,7 +26,7 @@ from a second reading of the plan and the requirements.
        the timers' next state, and a channel is closed from its grant to the
        cycle after its transfer, so no pick can use a flag from before the
        transfer.
-     - JESD79-4 checker on every request stream in every run; ``timing``
+     - DDR4 timing checker on every request stream in every run; ``timing``
        (same-bank and four-activate streams, ready high and random)
    * - R2
      - Tag checked before the queue: at LATENCY 256 a return that passes the

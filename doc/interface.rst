@@ -258,14 +258,14 @@ transfers. For transfers at edges *a* < *b* on one channel:
   ``T_FAW``.
 
 The rules hold whatever ``memN_ready`` does. The controller keeps every other
-JESD79-4 rule itself, and may hold a request back for its own commands.
+rule of the DDR4 SDRAM standard itself, and may hold a request back for its own commands.
 
 Refresh gap
 ~~~~~~~~~~~
 
 ``memN_refresh`` is high for exactly ``T_RFC`` consecutive edges once every
 ``T_REFI`` edges. The controller must refresh channel N while it is high and may
-postpone its own refreshes to follow it (JESD79-4 allows eight to be owed).
+postpone its own refreshes to follow it (the DDR4 SDRAM standard allows eight to be owed).
 The gaps' phase counts only the edges at which the block is enabled. While the
 block is disabled every ``memN_refresh`` is low and the phase is held, so a gap
 that a disable cuts short goes on after the next enable. A core reset, or a
@@ -499,7 +499,7 @@ and are cleared by a core reset.
 
 The timing registers hold DDR4-3200 values in core clocks (909 ps), each a
 datasheet minimum rounded up, for 8 Gb x8 devices (1 KB page) in normal refresh,
-from JESD79-4, the DDR4 SDRAM standard: tRC 45.75 ns (speed bin table, DDR4-3200AA)
+from the DDR4 SDRAM standard: tRC 45.75 ns (speed bin table, DDR4-3200AA)
 is 51, tRRD_S 2.5 ns is 3, tRRD_L 4.9 ns is 6 and tFAW 21 ns is 24 (timing
 parameters by speed bin table, 1 KB page), tREFI 7.8 us rounds down to 8580, and
 tRFC1 350 ns for 8 Gb is 385 (refresh parameters table).

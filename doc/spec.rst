@@ -226,7 +226,7 @@ D = 215 cycles, so with decisions spread evenly over the channels at most 215 /
 4, about 54, error cells per channel gap, or 215 per 8,580 decisions (2.5%) at
 one decision per cycle. This bound counts only the loss to refresh, with an
 offered load that the channels can otherwise fetch. The fine-granularity
-refresh mode of JESD79-4 (tRFC4 of 160 ns, 176 cycles, and tREFI of 1.95 us,
+refresh mode of the DDR4 SDRAM standard (tRFC4 of 160 ns, 176 cycles, and tREFI of 1.95 us,
 2,145 cycles) brings the loss-free latency down to 262.
 
 The controller refreshes in the block's gap and may postpone up to eight of its

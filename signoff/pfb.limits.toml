@@ -89,3 +89,8 @@ max = 3.0
 [[goal]]
 figure = "bench_peak_cells_per_cycle"
 min = 1.0
+
+# outline fixed at RTL freeze: 306.72 x 220.32 um die, 66% utilization, 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 67578

@@ -77,7 +77,7 @@ package pfb_tb_pkg;
     return data;
   endfunction
 
-  // JESD79-4 activate spacing and refresh gap rules on one request port
+  // DDR4 activate spacing and refresh gap rules on one request port
   class JedecChecker;
     int channel;
     longint last_bank [16];
@@ -109,7 +109,7 @@ package pfb_tb_pkg;
 
     function void report(string message);
       violations++;
-      fail($sformatf("JESD79-4 channel %0d: %s", channel, message));
+      fail($sformatf("DDR4 rule, channel %0d: %s", channel, message));
     endfunction
 
     // A transfer at edge a is one activate of bank group addr[1:0], bank addr[3:2]
