@@ -65,7 +65,8 @@
       "+test=core_reset +seed=3",
       "+test=registers +seed=4",
       "+test=random +seed=5",
-      "+test=random +seed=6"
+      "+test=random +seed=6",
+      "+test=spread +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

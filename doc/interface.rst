@@ -516,8 +516,10 @@ from before a core reset do not make the block busy. ``CONTROL`` can be written
 at any time. ``T_REFI`` must exceed ``T_RFC`` +
 ``T_RC`` + 8, and every timing register must be at least 1. The block does not
 enforce either rule. A channel transfers at most once every four edges, so
-spacing values below 4 act as 4. Counters and ``IDLE`` follow their events by
-two edges.
+spacing values below 4 act as 4. With ``T_RC``, ``T_RRD_S``, ``T_RRD_L`` and
+``T_FAW`` all at 4 or less and ``memN_ready`` held high, a channel that keeps
+eligible entries in the window transfers at every fourth edge. Counters and
+``IDLE`` follow their events by two edges.
 
 Register port handshake
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -551,9 +553,10 @@ dropped. Decisions taken in that time may leave as error cells.
 A register access that is under way when the core reset starts is carried out
 after the reset ends, unless the ``clk`` domain had already answered it, and is
 acknowledged once. So a write can be carried out twice (before and after the
-reset), or only before it, in which case the reset clears it. The register port
-does not start a new access until the ``clk`` domain has seen the previous
-request go low after its reset.
+reset), or only before it, in which case the reset clears it. How many
+``reg_clk`` cycles after the end of the reset the acknowledge comes is not
+fixed. The register port does not start a new access until the ``clk`` domain
+has seen the previous request go low after its reset.
 
 Register port reset (``reg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -140,11 +140,19 @@ module pfb_tb;
     end
   end
 
+  // A test may stretch one low phase of reg_clk to move it against clk.
+  real reg_clk_shift = 0.0;
+
   initial begin
     #3.3;
     forever begin
       reg_clk = ~reg_clk;
-      #5.0;
+      if (reg_clk) begin
+        #5.0;
+      end else begin
+        #(5.0 + reg_clk_shift);
+        reg_clk_shift = 0.0;
+      end
     end
   end
 
@@ -241,6 +249,7 @@ module pfb_tb;
   bit taken_error_list [$];
   longint rise_list [4][$];
   longint transfer_edges [$];
+  longint channel_transfers [4][$];
   longint cell_edges [$];
 
   // ------------------------------------------------------------------
@@ -549,6 +558,7 @@ module pfb_tb;
     int id;
     cnt_fetches++;
     transfer_edges.push_back(a);
+    channel_transfers[c].push_back(a);
     i = decision_of(last_tag[c], a);
     unwaited = (shown_edge[c] == a - 1);
     jedec[c].transfer(a, last_addr[c], unwaited, timing);
@@ -1137,6 +1147,7 @@ module pfb_tb;
   bit reg_reset_before = 1'b1;
   int reg_edges = 0;
   logic reg_ack_before = 1'b0;
+  logic [31:0] rdata_at_ack = '0;
   logic req_sampled = 1'b0;
 
   always @(posedge reg_clk)
@@ -1159,7 +1170,10 @@ module pfb_tb;
         access_acks++;
         if (access_acks > 1)
           fail("second reg_ack for one access");
+        rdata_at_ack = reg_rdata;
       end
+      if (reg_ack === 1'b1 && reg_ack_before && reg_rdata !== rdata_at_ack)
+        fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h while reg_ack is high", rdata_at_ack, reg_rdata));
     end
     reg_ack_before = (reg_ack === 1'b1);
     reg_reset_before = (reg_rst_n !== 1'b1);

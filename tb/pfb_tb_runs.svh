@@ -3,6 +3,7 @@
   task automatic run_test();
     case (test)
       "workload": run_workload();
+      "spread": run_spread();
       "refresh480": run_refresh(480);
       "refresh256": run_refresh(256);
       "latency": run_latency();
@@ -60,30 +61,38 @@
   endtask
 
   // ------------------------------------------------------------------
-  // sustained workload: one decision a cycle over the 64 banks, memory always ready
+  // sustained load: one decision a cycle over the 64 banks, memory always ready
 
-  task automatic run_workload();
-    longint from_edge;
-    longint to_edge;
-    int fetches;
-    int best;
-    int head;
+  longint sustained_from;
+  longint sustained_to;
+
+  task automatic sustained(int pattern);
     start_block();
     setup(480, 40, reset_timing());
     lat_min = 20;
     lat_max = 120;
     all_ready(R_HIGH, 1000);
-    dec_pattern = P_ROTATE;
+    dec_pattern = pattern;
     set_enable(1'b1);
     dec_permille = 1000;
-    from_edge = t0 + 1024 + 256;
-    to_edge = from_edge + 2 * timing.t_refi;
-    wait_until(to_edge + 4);
+    sustained_from = t0 + 1024 + 256;
+    sustained_to = sustained_from + 2 * timing.t_refi;
+    wait_until(sustained_to + 4);
+  endtask
 
+  function automatic real cycles_per_fetch();
+    int fetches;
     fetches = 0;
     foreach (transfer_edges[i])
-      if (transfer_edges[i] >= from_edge && transfer_edges[i] < to_edge)
+      if (transfer_edges[i] >= sustained_from && transfer_edges[i] < sustained_to)
         fetches++;
+    return real'(sustained_to - sustained_from) / real'(fetches > 0 ? fetches : 1);
+  endfunction
+
+  task automatic run_workload();
+    int best;
+    int head;
+    sustained(P_ROTATE);
     best = 0;
     head = 0;
     for (int i = 0; i < cell_edges.size(); i++) begin
@@ -92,8 +101,14 @@
       if (i - head + 1 > best)
         best = i - head + 1;
     end
-    $display("FIGURE cycles_per_fetch %0.3f", real'(to_edge - from_edge) / real'(fetches > 0 ? fetches : 1));
+    $display("FIGURE cycles_per_fetch %0.3f", cycles_per_fetch());
     $display("FIGURE peak_cells_per_cycle %0.3f", real'(best) / 256.0);
+  endtask
+
+  // the same load with each decision's channel, bank group and bank drawn at random from the seed
+  task automatic run_spread();
+    sustained(P_RANDOM);
+    $display("FIGURE spread_cycles_per_fetch %0.3f", cycles_per_fetch());
   endtask
 
   // ------------------------------------------------------------------
@@ -542,11 +557,121 @@
       wait_edges(1000);
       stop_and_idle();
     end
+    short_spacings();
+    for (int c = 0; c < 3; c++)
+      start_past_stop(c);
+  endtask
+
+  // Spacing values of 4 or less act as 4. Every bank of every channel in turn gets a burst of decisions
+  // with no other bank waiting, so the channel must activate that bank at every fourth edge.
+  localparam int BURST = 6;
+  int spacing_pairs [4][16];
+
+  task automatic short_spacings();
+    timing_t t;
+    longint start;
+    int previous;
+    int fewest;
+    t = reset_timing();
+    t.t_rc = rng_test.range(1, 4);
+    t.t_rrd_s = rng_test.range(1, 4);
+    t.t_rrd_l = rng_test.range(1, 4);
+    t.t_faw = rng_test.range(1, 4);
+    // a new T_REFI restarts the gaps, and the first one falls well after this phase
+    t.t_refi = 16000;
+    t.t_rfc = rng_test.range(100, 300);
+    setup(480, 40, t);
+    all_ready(R_HIGH, 1000);
+    dec_pattern = P_SAMEBANK;
+    $display("NOTE short spacings: T_RC %0d T_RRD_S %0d T_RRD_L %0d T_FAW %0d", timing.t_rc, timing.t_rrd_s,
+             timing.t_rrd_l, timing.t_faw);
+    set_enable(1'b1);
+    for (int c = 0; c < 4; c++) begin
+      dec_channel = c;
+      for (int b = 0; b < 16; b++) begin
+        hot_bank[c] = b;
+        start = edge_n;
+        dec_permille = 1000;
+        wait_edges(BURST);
+        dec_permille = 0;
+        wait_edges(4 * BURST + 16);
+        previous = -1;
+        foreach (channel_transfers[c][i]) begin
+          if (channel_transfers[c][i] <= start)
+            continue;
+          if (previous >= 0) begin
+            spacing_pairs[c][b]++;
+            if (channel_transfers[c][i] - channel_transfers[c][previous] != 4)
+              fail($sformatf("channel %0d bank %0d: activates at edges %0d and %0d with entries waiting, spacing registers at 4 or less",
+                             c, b, channel_transfers[c][previous], channel_transfers[c][i]));
+          end
+          previous = i;
+        end
+        foreach (rise_list[c][k])
+          if (rise_list[c][k] > start)
+            fail("bench: a refresh gap fell into the short spacing phase");
+      end
+      fewest = spacing_pairs[c][0];
+      foreach (spacing_pairs[c][b])
+        if (spacing_pairs[c][b] < fewest)
+          fewest = spacing_pairs[c][b];
+      $display("NOTE short spacings: channel %0d, at least %0d activate pairs checked in each bank", c, fewest);
+      if (fewest < BURST - 2)
+        fail($sformatf("coverage: a bank of channel %0d had fewer than %0d activate pairs at short spacings", c,
+                       BURST - 2));
+    end
+    stop_and_idle();
+  endtask
+
+  // A refresh phase that restarts between the pick stop and its gap: the channel may not transfer in the
+  // T_RC edges before the gap, so it stays closed from the enable to the end of the gap. Channel 3 never
+  // starts there, since T_REFI must exceed T_RFC + T_RC + 8.
+  int past_stop_trials [3];
+
+  task automatic start_past_stop(int c);
+    timing_t t;
+    int start;
+    int span;
+    int rfc;
+    bit found;
+    t = reset_timing();
+    found = 1'b0;
+    for (int attempt = 0; attempt < 200 && !found; attempt++) begin
+      // the phase starts with bit 7 set, span edges before its gap
+      start = 256 * rng_test.range(2, 7) + 128;
+      start += rng_test.below(128);
+      t.t_rc = rng_test.range(30, 120);
+      span = rng_test.range(12, t.t_rc + 2);
+      t.t_refi = start + span;
+      rfc = (start - (3 - c) * (t.t_refi / 4)) % t.t_refi;
+      if (rfc < 0)
+        rfc += t.t_refi;
+      t.t_rfc = rfc;
+      found = rfc >= 16 && rfc <= 1023 && t.t_refi > t.t_rfc + t.t_rc + 8 && t.t_refi != timing.t_refi;
+    end
+    if (!found) begin
+      fail($sformatf("bench: no refresh setting found that starts channel %0d past its pick stop", c));
+      return;
+    end
+    setup(480, 40, t);
+    past_stop_trials[c]++;
+    $display("NOTE refresh start past the pick stop: channel %0d T_REFI %0d T_RFC %0d T_RC %0d, gap %0d edges after the enable",
+             c, timing.t_refi, timing.t_rfc, timing.t_rc, span);
+    dec_pattern = P_ONECHANNEL;
+    dec_channel = c;
+    all_ready(R_HIGH, 1000);
+    set_enable(1'b1);
+    dec_permille = 1000;
+    wait_edges(t.t_rc + t.t_rfc + 200);
+    stop_and_idle();
   endtask
 
   function automatic void timing_verdict();
     for (int c = 0; c < 4; c++)
       $display("NOTE channel %0d: %0d transfers checked", c, jedec[c].transfers);
+    for (int c = 0; c < 3; c++)
+      if (past_stop_trials[c] == 0)
+        fail($sformatf("coverage: channel %0d never started its refresh phase past the pick stop", c));
   endfunction
 
   // ------------------------------------------------------------------
@@ -631,6 +756,80 @@
     set_enable(1'b1);
     dec_permille = 800;
     wait_edges(1000);
+
+    recovery_sweep();
+  endtask
+
+  // ------------------------------------------------------------------
+  // core reset swept across the register port's acknowledge
+
+  // The front end raises its request level at R1, the second reg_clk edge after reg_req rises. The clk side
+  // sets its acknowledge three clk edges later, and the front end samples it at R2, sees it at R3 and raises
+  // reg_ack at R4. A reset that reaches the clk side before R2 clears that acknowledge unseen, and the read
+  // is repeated after the reset; a later one finds it answered. The swept read is of CNT_DISABLED_DROPS, which
+  // a decision offered while disabled makes nonzero, so its value tells the two cases apart.
+  localparam int SWEEP_POINTS = 20;
+  int sweep_after [2];
+  int sweep_before [2];
+  longint sweep_first;
+  longint sweep_last;
+  string sweep_map;
+
+  task automatic recovery_point(int offset, int length);
+    longint r1;
+    longint reset_edge;
+    int count_before;
+    dec_script[free_edge(edge_n + 4)] = make_word(0, 0, 0);
+    wait_edges(12);
+    count_before = cnt_disabled;
+    fork
+      host(K_RAW, 8'h1B, '0);
+      begin
+        wait (reg_req === 1'b1);
+        @(posedge reg_clk);
+        @(posedge reg_clk);
+        r1 = edge_n;
+        repeat (offset)
+          @(posedge clk);
+        core_reset(length);
+      end
+    join
+    reset_edge = t0 - length;
+    // the next access starts in the reg_clk cycle after reg_ack falls
+    host_push(K_CHECK, A_ID, '0, 1'b1);
+    host_wait();
+    if (offset == 0)
+      sweep_first = reset_edge - r1;
+    sweep_last = reset_edge - r1;
+    if (!raw_done || (raw_value != 0 && raw_value != count_before))
+      fail($sformatf("read of CNT_DISABLED_DROPS with the core reset from edge %0d after R1 gave 0x%08h, expected 0 or %0d",
+                     reset_edge - r1, raw_value, count_before));
+    else if (raw_value == 0) begin
+      sweep_after[length > 8]++;
+      sweep_map = {sweep_map, "r"};
+    end else begin
+      sweep_before[length > 8]++;
+      sweep_map = {sweep_map, "a"};
+    end
+  endtask
+
+  // four phases of reg_clk against clk, each swept over the clk edges from R1 to R3
+  task automatic recovery_sweep();
+    int length;
+    dec_permille = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      reg_clk_shift = period_ns / 4.0;
+      length = phase % 2 == 0 ? 2 : 30;
+      sweep_map = "";
+      for (int offset = 0; offset < SWEEP_POINTS; offset++)
+        recovery_point(offset, length);
+      $display("NOTE reset sweep, phase %0d, reset of %0d edges starting at clk edges %0d to %0d after R1: %s (r repeated, a answered first)",
+               phase, length, sweep_first, sweep_last, sweep_map);
+    end
+    for (int k = 0; k < 2; k++)
+      if (sweep_after[k] == 0 || sweep_before[k] == 0)
+        fail($sformatf("coverage: %s core resets in the sweep never %s", k ? "long" : "short",
+                       sweep_after[k] == 0 ? "repeated a read" : "found a read answered"));
   endtask
 
   // ------------------------------------------------------------------
