@@ -1,0 +1,102 @@
+# Hand-off views of the A0 and B0 layouts, written by laypnr
+
+VIEWS ?= build/views
+VIEWS_THREADS ?= 4
+VIEWS_CORNERS = SS TT FF
+VIEWS_MODES = func shift
+VIEWS_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# A0 is the flow's final layout, and B0 the ECO's. Each final database is
+# written by the same rule as the DEF.
+VIEWS_A0_DB ?= $(RESULTS)/6_final.odb
+VIEWS_A0_DEF ?= $(FINAL)/$(DESIGN).def
+VIEWS_A0_GDS ?= $(FINAL)/$(DESIGN).gds
+VIEWS_A0_SDC_func ?= $(SDC)
+VIEWS_A0_SDC_shift ?= $(SHIFT_SDC)
+
+VIEWS_B0_BUILD ?= build/$(DESIGN)_b0
+VIEWS_B0_DB ?= $(VIEWS_B0_BUILD)/results/asap7/$(DESIGN)/base/6_final.odb
+VIEWS_B0_DEF ?= $(VIEWS_B0_BUILD)/final/$(DESIGN).def
+VIEWS_B0_GDS ?= $(VIEWS_B0_BUILD)/final/$(DESIGN).gds
+VIEWS_B0_SDC_func ?= constraints/$(DESIGN)_b0_func.sdc
+VIEWS_B0_SDC_shift ?= constraints/$(DESIGN)_b0_shift.sdc
+
+# Liberty of one corner: every Vt flavour, then the SRAMs' typical view
+views_liberty = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+    AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib)) \
+  $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram_256x64.lib
+
+# corner names in files (ss) and in the kit (SS)
+views_lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+views_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+# One laypnr session: the script, its log, then the environment. Each rule
+# has the script write under a .new name and moves the file into place
+# afterwards, so that a failed session leaves no view that make would trust.
+define views_session
+	mkdir -p $(dir $(2))
+	env $(3) $(LAYPNR) -no_init -no_splash -threads $(VIEWS_THREADS) -exit $(1) > $(2) 2>&1 \
+	  || (tail -20 $(2); exit 1)
+	! grep -m 5 -E "^\[ERROR" $(2)
+endef
+
+# The timing models read the SDC without its set_driving_cell lines.
+$(VIEWS)/sdc/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	grep -v -E '^[[:space:]]*set_driving_cell' $< > $@
+	! grep -n set_driving_cell $@
+
+# views of one revision, from its folder name and variable prefix
+define views_revision
+VIEWS_$(2)_DIR = $(VIEWS)/$(1)
+VIEWS_$(2)_LOGS = $(VIEWS)/logs/$(1)
+VIEWS_$(2)_LAYOUT_FILES = $$(VIEWS_$(2)_DB) $$(VIEWS_$(2)_DEF) $$(VIEWS_$(2)_GDS)
+VIEWS_$(2)_SPEF = $$(foreach corner,$(VIEWS_CORNERS),$$(VIEWS_$(2)_DIR)/$(DESIGN)_$$(call views_lower,$$(corner)).spef)
+
+$$(VIEWS_$(2)_DB): $$(VIEWS_$(2)_DEF) ;
+
+views-$(1): $$(VIEWS_$(2)_DIR)/$(DESIGN).gds $$(VIEWS_$(2)_DIR)/$(DESIGN).lef $$(VIEWS_$(2)_DIR)/$(DESIGN).v \
+  $$(VIEWS_$(2)_SPEF) \
+  $$(foreach corner,$(VIEWS_CORNERS),$$(VIEWS_$(2)_DIR)/$(DESIGN)_$$(call views_lower,$$(corner)).lib) \
+  $$(foreach mode,$(VIEWS_MODES),$$(VIEWS_$(2)_DIR)/$(DESIGN)_$$(mode).sdc)
+
+$$(VIEWS_$(2)_DIR)/$(DESIGN).gds: $$(VIEWS_$(2)_LAYOUT_FILES)
+	mkdir -p $$(@D)
+	cp $$(VIEWS_$(2)_GDS) $$@
+
+$$(VIEWS_$(2)_DIR)/$(DESIGN).lef: $$(VIEWS_$(2)_LAYOUT_FILES) flow/views_lef.tcl
+	$$(call views_session,flow/views_lef.tcl,$$(VIEWS_$(2)_LOGS)/lef.log,VIEWS_DB=$$(VIEWS_$(2)_DB) VIEWS_OUT=$$@.new)
+	mv $$@.new $$@
+
+$$(VIEWS_$(2)_DIR)/$(DESIGN).v: $$(VIEWS_$(2)_LAYOUT_FILES) flow/views_netlist.tcl
+	$$(call views_session,flow/views_netlist.tcl,$$(VIEWS_$(2)_LOGS)/netlist.log,VIEWS_DB=$$(VIEWS_$(2)_DB) VIEWS_OUT=$$@.new)
+	mv $$@.new $$@
+
+$$(VIEWS_$(2)_SPEF) &: $$(VIEWS_$(2)_LAYOUT_FILES) flow/views_spef.tcl
+	$$(call views_session,flow/views_spef.tcl,$$(VIEWS_$(2)_LOGS)/spef.log,VIEWS_DB=$$(VIEWS_$(2)_DB) \
+	  VIEWS_RULES=$(VIEWS_RULES) VIEWS_OUT="$$(addsuffix .new,$$(VIEWS_$(2)_SPEF))")
+	for file in $$(VIEWS_$(2)_SPEF); do mv $$$$file.new $$$$file; done
+
+# Each corner's model is written in a session of its own. With the slow
+# corner loaded beside it, the fast model took the slow minimum period.
+$$(VIEWS_$(2)_DIR)/$(DESIGN)_%.lib: $$(VIEWS_$(2)_DIR)/$(DESIGN)_%.spef $$(VIEWS_$(2)_LAYOUT_FILES) \
+  flow/views_timing.tcl tools/views.mk $$(addprefix $(VIEWS)/sdc/,$$(notdir $$(wildcard constraints/*.sdc)))
+	$$(call views_session,flow/views_timing.tcl,$$(VIEWS_$(2)_LOGS)/timing_$$*.log,VIEWS_DB=$$(VIEWS_$(2)_DB) \
+	  VIEWS_SPEF=$$< VIEWS_SDC=$(VIEWS)/sdc/$$(notdir $$(VIEWS_$(2)_SDC_func)) \
+	  VIEWS_LIBERTY="$$(call views_liberty,$$(call views_upper,$$*))" VIEWS_LIBRARY=$(DESIGN)_$$* VIEWS_OUT=$$@.new)
+	mv $$@.new $$@
+
+$$(VIEWS_$(2)_DIR)/$(DESIGN)_%.sdc: $$(firstword $$(VIEWS_$(2)_SPEF)) $$(VIEWS_$(2)_LAYOUT_FILES) \
+  flow/views_sdc.tcl tools/views.mk $$(wildcard constraints/*.sdc)
+	$$(call views_session,flow/views_sdc.tcl,$$(VIEWS_$(2)_LOGS)/sdc_$$*.log,VIEWS_DB=$$(VIEWS_$(2)_DB) \
+	  VIEWS_SPEF=$$< VIEWS_SDC=$$(VIEWS_$(2)_SDC_$$*) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+	  $$(foreach corner,$(VIEWS_CORNERS),VIEWS_LIBERTY_$$(corner)="$$(call views_liberty,$$(corner))") VIEWS_OUT=$$@.new)
+	mv $$@.new $$@
+endef
+
+$(eval $(call views_revision,a0,A0))
+$(eval $(call views_revision,b0,B0))
+
+.PHONY: views views-a0 views-b0
+views: views-a0
