@@ -113,5 +113,6 @@ clean:
 # simulations of the layout, equivalence, protocol models and checks
 include tools/scan_sim.mk
 include tools/equiv.mk
+include tools/views.mk
 include model/model.mk
 include ci.mk
