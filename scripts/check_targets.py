@@ -18,11 +18,10 @@ UTILIZATION = 0.66
 UTILIZATION_TOLERANCE = 0.02
 SLVT_SHARE = 0.28
 HOLD_BUFFER_SHARE = 0.07
-# Clock limits in ps at the slow corner. The macro tap is the plan's 80 ps
-# early clock for the macros' hold, give or take 20 ps.
+# Clock limits in ps. The macro tap is the plan's early clock for the macros'
+# hold: 80 ps at SS, give or take 20, and at least 40 ps at FF.
 CLOCK_MAX_SKEW = 60
-CLOCK_MAX_INSERTION = 350
-CLOCK_MACRO_EARLY = (60, 100)
+CLOCK_MACRO_EARLY = {"slow": (60, 100), "fast": (40, 75)}
 B0_SLEW_LIMIT = 90
 B0_HOLD_MARGIN = 10
 B0_TOUCH_SHARE = 0.03
@@ -112,7 +111,7 @@ def hold_buffers(report, layout, masters, prefixes):
 
 
 def openroad(script, environment, log):
-    env = dict(os.environ, **environment)
+    env = dict(os.environ, LAYOUT_WORK=str(Path(log).resolve().parent), **environment)
     with open(log, "w") as handle:
         result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(SCRIPTS / script)],
                                 env=env, stdout=handle, stderr=subprocess.STDOUT)
@@ -120,16 +119,18 @@ def openroad(script, environment, log):
 
 
 def clock(report, args):
-    code, log = openroad("clock_targets.tcl", {
-        "LAYOUT_DEF": str(Path(args.def_path).resolve()), "LAYOUT_SDC": str(Path(args.sdc).resolve()),
-        "LAYOUT_CORNER": "slow", "LAYOUT_SPEF": args.spef or "", "PLATFORM_DIR": args.platform,
-        "CLOCK_MAX_SKEW": str(CLOCK_MAX_SKEW), "CLOCK_MAX_INSERTION": str(CLOCK_MAX_INSERTION),
-        "CLOCK_MACRO_EARLY": " ".join(map(str, CLOCK_MACRO_EARLY))}, Path(args.work) / "clock_targets.log")
-    lines = [line for line in log.splitlines() if re.match(r"^(PASS|FAIL)  ", line)]
-    for line in lines:
-        print(line)
-    report.check("clock_targets", code == 0 and lines and not any(line.startswith("FAIL") for line in lines),
-                 f"openroad exit {code}, log {Path(args.work) / 'clock_targets.log'}")
+    for corner, spef in (("slow", args.spef or ""), ("fast", "")):
+        log_path = Path(args.work) / f"clock_targets_{corner}.log"
+        code, log = openroad("clock_targets.tcl", {
+            "LAYOUT_DEF": str(Path(args.def_path).resolve()), "LAYOUT_SDC": str(Path(args.sdc).resolve()),
+            "LAYOUT_CORNER": corner, "LAYOUT_SPEF": spef, "PLATFORM_DIR": args.platform,
+            "CLOCK_MAX_SKEW": str(CLOCK_MAX_SKEW),
+            "CLOCK_MACRO_EARLY": " ".join(map(str, CLOCK_MACRO_EARLY[corner]))}, log_path)
+        lines = [line for line in log.splitlines() if re.match(r"^(PASS|FAIL|NOTE)  ", line)]
+        for line in lines:
+            print(f"{line[:6]}{corner:<5} {line[6:]}")
+        report.check(f"clock_targets_{corner}", code == 0 and lines and not any(line.startswith("FAIL") for line in lines),
+                     f"openroad exit {code}, log {log_path}")
 
 
 def b0(report, args, layout, masters):

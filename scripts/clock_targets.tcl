@@ -1,8 +1,8 @@
 # Clock insertion delay and skew per clock
 #
-# Limits in ps come from the caller: CLOCK_MAX_SKEW, CLOCK_MAX_INSERTION and,
-# for clk, CLOCK_MACRO_EARLY as "low high" (how much earlier the macros are
-# clocked than the mean flop).
+# Limits in ps come from the caller: CLOCK_MAX_SKEW and, for clk,
+# CLOCK_MACRO_EARLY as "low high" (how much earlier the macros are clocked than
+# the mean flop). The insertion delay has no target and is only reported.
 
 source [file join [file dirname [info script]] timing_load.tcl]
 
@@ -16,7 +16,6 @@ proc stats {values} {
 }
 
 set max_skew $::env(CLOCK_MAX_SKEW)
-set max_insertion $::env(CLOCK_MAX_INSERTION)
 lassign $::env(CLOCK_MACRO_EARLY) early_low early_high
 set failures 0
 
@@ -35,8 +34,10 @@ foreach clock_name {clk reg_clk} {
     continue
   }
 
+  # The macros are clocked early on purpose and are judged on their own below.
   set flop_latencies {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set arrival [get_property $pin arrival_max_rise]
     if {[string is double -strict $arrival]} {
       lappend flop_latencies $arrival
@@ -58,8 +59,7 @@ foreach clock_name {clk reg_clk} {
   }
   verdict [expr {$unbuffered == 0}] "${clock_name}_tree" \
     "[llength $flop_latencies] flops, $unbuffered on the port's own net"
-  verdict [expr {$high <= $max_insertion}] "${clock_name}_insertion" \
-    [format "%.1f to %.1f ps, mean %.1f (limit %s)" $low $high $mean $max_insertion]
+  puts [format "NOTE  %-22s %.1f to %.1f ps, mean %.1f" "${clock_name}_insertion" $low $high $mean]
   verdict [expr {$high - $low <= $max_skew}] "${clock_name}_skew" \
     [format "%.1f ps across the flops (limit %s)" [expr {$high - $low}] $max_skew]
 

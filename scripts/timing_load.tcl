@@ -1,7 +1,8 @@
 # Layout and constraints for the project's timing checks, at one corner
 #
 # Set by the caller: LAYOUT_DEF, LAYOUT_SDC, LAYOUT_CORNER (slow or fast), and
-# optionally LAYOUT_SPEF and PLATFORM_DIR.
+# optionally LAYOUT_SPEF, LAYOUT_WORK (where extracted parasitics go) and
+# PLATFORM_DIR.
 
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set corner [expr {$::env(LAYOUT_CORNER) eq "fast" ? "FF" : "SS"}]
@@ -29,6 +30,12 @@ foreach macro {fakeram7_64x256 fakeram_256x64} {
 
 # layout and constraints
 read_def $::env(LAYOUT_DEF)
+
+# The SDC places its port delays at the mean clock arrival, which it measures
+# only on a built tree. Without this the input delays stood at the ideal
+# clock, 220 ps early, and the B0 dry run counted 3,206 input hold misses that
+# sign-off does not see.
+set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
@@ -45,8 +52,14 @@ if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
   read_spef $::env(LAYOUT_SPEF)
   set parasitics "read from $::env(LAYOUT_SPEF)"
 } elseif {$routed} {
+  # The timer sees the extracted wires only once they are read back from SPEF:
+  # without that the clock tree timed at 283 ps where sign-off has 480.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set work [expr {[info exists ::env(LAYOUT_WORK)] ? $::env(LAYOUT_WORK) : [pwd]}]
+  set spef [file join $work [file rootname [file tail $::env(LAYOUT_DEF)]]_$corner.spef]
+  write_spef $spef
+  read_spef $spef
   set parasitics "extracted from the routes"
 } else {
   estimate_parasitics -placement
