@@ -404,7 +404,14 @@ The grid has M1 and M2 rails, straps on M5, M6 and M7, and the top's M8 and M9
 mesh modelled over the block. The macros connect from their M4 supply pins to
 the M5 straps. Signals stay on M1 to M7. Static IR drop is computed with 3.5 mW
 for each 64x256 macro and 2 mW for each 256x64, and fed at assumed bump sites on
-M9 on a 40 um grid over the block. The limit is 2% of the supply per rail.
+M9 on a 40 um grid over the whole block, eight columns by five rows for each
+rail. The limit is 2% of the supply per rail.
+
+The block draws about 150 mW on 0.068 mm2, 2.2 W/mm2, so most of the drop is
+spreading from the bumps. M8 and M9 carry no signal and are nearly all metal:
+M8 straps are 2 um wide (the layer's maximum) with 1 um gaps, M9 straps 4.4 um
+wide with 1 um gaps. M5 to M7 keep the kit's narrow straps, which take about
+7%, 14% and 12% of those layers' tracks.
 
 Scan
 ----

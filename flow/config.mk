@@ -60,7 +60,7 @@ export DIE_AREA = 0 0 \
 export MACRO_PLACEMENT_TCL = $(PFB_FLOW)/macros.tcl
 # The buffer array is 181 um wide (four 33.25 um columns, two 20 um channels
 # and the keep-outs) and leaves an 18 um strip east of it for the output
-# register, so it spans x 84 to 265 um of a 283 um core.
+# register, so it spans x 103.4 to 284.4 um of the 302.4 um core.
 PFB_EAST_STRIP = 18
 PFB_ARRAY_WIDTH = 181
 export PFB_ARRAY_EAST := $(shell awk 'BEGIN { printf "%.3f", $(CORE_WIDTH) - $(PFB_EAST_STRIP) }')
@@ -103,6 +103,9 @@ endif
 # The SRAMs are clocked 80 ps ahead of the mean flop at SS and about 45 ps
 # at FF, for their 50 ps of hold, from taps on the tree (cts_post.tcl).
 export PRE_CTS_TCL = $(PFB_FLOW)/cts_pre.tcl
+# LVT tree buffers: with RVT ones the tree took 491 ps at SS (run base) and
+# 403 ps with these (run c1), which leaves the 5% derate less to act on.
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export POST_CTS_TCL = $(PFB_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5

@@ -34,6 +34,23 @@ proc ungated {net} {
     }
 }
 
+# Mean rising clk arrival at the flip-flops, in ps, from every tenth clock pin.
+proc mean_flop_arrival {corner} {
+    set sum 0.0
+    set count 0
+    set index 0
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        if {[incr index] % 10 != 0} continue
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set arrival [clock_arrival [get_full_name $pin] $corner]
+        if {$arrival ne ""} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    expr {$sum / $count}
+}
+
 proc center {box} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
@@ -47,7 +64,7 @@ proc center {box} {
 # that the tree sees one short load, delay buffers, and a buffer at the clock
 # pin (25 fF). Cells rather than long wires make up the chain, as in the tree,
 # so that the lead at the fast corner follows.
-set goal [expr {[mean_clock_arrival clk slow] - $::env(PFB_SRAM_CLOCK_LEAD)}]
+set goal [expr {[mean_flop_arrival slow] - $::env(PFB_SRAM_CLOCK_LEAD)}]
 
 set taps {}
 foreach inst [$block getInsts] {
@@ -132,8 +149,8 @@ foreach entry $::sram_clock_pins {
 # earlier tap, for up to three rounds.
 set fast_lead $::env(PFB_SRAM_CLOCK_LEAD_FAST)
 for {set round 0} {$round < 3} {incr round} {
-    set goal [expr {[mean_clock_arrival clk slow] - $::env(PFB_SRAM_CLOCK_LEAD)}]
-    set fast_goal [expr {[mean_clock_arrival clk fast] - $fast_lead}]
+    set goal [expr {[mean_flop_arrival slow] - $::env(PFB_SRAM_CLOCK_LEAD)}]
+    set fast_goal [expr {[mean_flop_arrival fast] - $fast_lead}]
     set moved 0
     dict for {pin_name chain} $chains {
         lassign $chain head x y
@@ -156,7 +173,7 @@ utl::info FLW 713 "[llength [get_cells sram_clock_*]] buffers in the SRAM clock 
 
 set file [open $::env(REPORTS_DIR)/4_cts_sram_clock.txt w]
 foreach corner {slow fast} {
-    set flops [mean_clock_arrival clk $corner]
+    set flops [mean_flop_arrival $corner]
     set sram_leads [lmap pin $sram_pins { expr {$flops - [clock_arrival $pin $corner]} }]
     puts $file "$corner: mean flop clock [format %.1f $flops] ps, SRAM leads"
     foreach pin $sram_pins sram_lead $sram_leads {

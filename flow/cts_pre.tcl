@@ -9,3 +9,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     $pin disconnect
 }
 utl::info FLW 701 "[llength $::sram_clock_pins] SRAM clock pins held off the tree"
+
+# The routed clock nets of run base average about 23 ohm/um over M2 to M7,
+# and the platform estimates clock wires at 51, so the tree is built with
+# M5's own resistance, the closest single layer.
+set_wire_rc -clock -layer M5

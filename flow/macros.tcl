@@ -34,7 +34,7 @@ proc place {inst x y orientation} {
 }
 
 # prefetch buffer
-# Four columns of four in x 84 to 265 um. The columns of a pair face each
+# Four columns of four in x 103.4 to 284.4 um. The columns of a pair face each
 # other across a 20 um channel, so the left one is mirrored to bring its pins
 # (left edge, M4) to the channel. The first pair holds bits 255:0, the second
 # bits 511:256, and both macros of bank b stand in the same row.

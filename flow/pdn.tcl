@@ -15,17 +15,23 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
+
+# M8 and M9 carry no signal, so they are nearly all metal: M8 at its 2 um
+# maximum width, M9 4.4 um wide. With the narrow straps of the first grid,
+# spreading from the bumps on these two layers was most of the 4.6% drop.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 4.4 -spacing 1.0 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Vias above M6 are spaced out by hand: pdngen's own arrays break the V6 and
-# V8 spacing rules.
+# V8 spacing rules. The wide M8 and M9 crossings need far fewer V8 cuts than
+# they have room for: 36 a crossing cost 0.05 points of drop against the
+# densest array, with a sixth of the cuts.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.5
 
 # macros
 # The SRAM supply pins are M4 bars across the whole macro, reached from the
