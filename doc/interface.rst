@@ -395,7 +395,7 @@ and are cleared by a core reset.
      - ``STATUS``
      - ro
      -
-     - bit 0 ``IDLE``, bit 1 ``FETCH_HOLD`` (the 1,024 edges after a core reset)
+     - bit 0 ``IDLE``, bit 1 ``FETCH_HOLD`` (1 from a core reset through the 1,021st edge after it ends; the requests themselves are held for 1,024 edges)
    * - 0x04
      - ``LATENCY``
      - static
