@@ -97,6 +97,34 @@ def read_pending(path):
 
 # sessions
 
+def ungated_copies(libraries, folder):
+    """The libraries, with the condition taken off the clock gates' CLK to GCLK arcs.
+
+    OpenSTA passes no edge through that arc while the gate's SE is held at 1, as
+    it is in shift mode, so the gated flip-flops would go untimed there. The
+    sign-off command times them through copies made the same way.
+    """
+    folder.mkdir(parents=True, exist_ok=True)
+    copies = []
+    for library in libraries:
+        path = Path(library)
+        if path.suffix != ".lib" or "_SEQ_" not in path.name:
+            copies.append(library)
+            continue
+        lines = path.read_text().splitlines(keepends=True)
+        removed = 0
+        for index in range(1, len(lines)):
+            if "timing_type : combinational_" in lines[index - 1] and lines[index].strip().startswith("when :"):
+                lines[index] = "\n"
+                removed += 1
+        if removed == 0:
+            raise RuntimeError(f"no conditional clock gate arc in {path}")
+        copy = folder / path.name
+        copy.write_text("".join(lines))
+        copies.append(str(copy))
+    return copies
+
+
 def session_environment(threads, **values):
     environment = dict(os.environ)
     # The flow reads the functional SDC with SCAN_EN_FREE set, to repair the shift paths too. The gate times
@@ -430,9 +458,16 @@ def measure(args, out, judgement):
         for mode in modes:
             for corner in corners:
                 name = f"timing_{mode}_{corner}"
+                libraries = settings[CORNERS[corner]]
+                if mode == "shift":
+                    try:
+                        libraries = ungated_copies(libraries, out / "liberty")
+                    except (OSError, RuntimeError) as problem:
+                        judgement.error(str(problem))
+                        return groups, inputs
                 sessions.append((name, openroad + [str(HELPER)], session_environment(
                     args.threads, CHECK_TASK="timing", CHECK_LEFS=lefs, CHECK_DEF=str(layout.resolve()),
-                    CHECK_LIBS=" ".join(settings[CORNERS[corner]]), CHECK_SDC=str(Path(sdcs[mode]).resolve()),
+                    CHECK_LIBS=" ".join(libraries), CHECK_SDC=str(Path(sdcs[mode]).resolve()),
                     CHECK_SPEF=str(spef.resolve()) if spef else "", CHECK_SET_RC=settings["SET_RC_TCL"][0],
                     CHECK_RESULT=str((out / f"{name}.txt").resolve()))))
     for task in ("layout", "grid"):
