@@ -428,8 +428,16 @@ B0 margins
 
 B0 raises the hold uncertainty from 5 to 10 ps and cuts the transition limit
 from 120 to 90 ps, by a script on the routed A0 database that may touch at most
-3% of the instances, about 2,400. B0 freezes the clock tree, so the early macro
-tap is sized for B0's hold from the start. The A0 flow repairs hold with at
-least 5 ps of margin in both modes, so that B0's extra uncertainty finds no new
-hold miss, and sets its slew margin from the B0 dry run's count of nets between
-90 and 120 ps.
+3% of the instances. The count is taken against the A0 netlist's instances,
+standard cells and macros without taps, fill and decap cells: about 113,000,
+so 3% is about 3,400 and the aim of 2% about 2,250. Every added, resized,
+moved or removed instance counts.
+
+B0 freezes the clock tree, so the early macro tap is sized for B0's hold from
+the start. The A0 flow repairs hold with 5 ps of margin beyond A0's 5 ps
+uncertainty in both modes, which is B0's 10 ps, and leaves transitions a fifth
+of the 120 ps limit for routing, 96 ps at repair. Sign-off at B0's limits on
+the unchanged A0 layout of the d80-4 flow found no hold miss in either mode at
+any corner (worst +0.5 ps at FF) and 8 pins between 90 and 107 ps at SS, so B0
+has a few dozen instances to touch and the margins stay as they are. Larger
+margins would only add A0 buffers for misses that B0 does not have.

@@ -63,9 +63,49 @@ decided.
      - 111, 499 after repair
      - 0
      - 66.0%
+   * - base
+     - 80
+     - final (d80-4 rebuilt)
+     - 112,010
+     - +11.7
+     - 0
+     - 17.5 / 5.8
+     - 111 after repair
+     - 0
+     - 66.0%
+   * - c1
+     - 80
+     - final
+     - 109,455
+     - +14.5 (global route)
+     - 0
+     - 15.8 / 7.4 (global route)
+     - not kept
+     - 0
+     - 65.6%
+   * - c2
+     - 80
+     - final
+     - 110,008
+     - +11.4 (global route)
+     - 0
+     - 21.2 / 7.9 (global route)
+     - 125 after repair
+     - 0
+     - 65.7%
+   * - c3
+     - 80
+     - final, sign-off
+     - 110,555
+     - +19.8
+     - 0
+     - 21.0 / 8.0 (global route)
+     - 139 after repair
+     - 0
+     - 65.7%
 
 The routed picture ``pfb_final.png`` is made by ``flow/picture.tcl`` from the
-final DEF of d80-4 (``make`` writes it to ``build/pfb/final/pfb.png``).
+final DEF of c3 (``make`` writes it to ``build/pfb/final/pfb.png``).
 
 Records
 -------
@@ -75,4 +115,12 @@ Records
 - :doc:`d80-1` the pass at depth 80 that sized the outline
 - :doc:`d80-3` timing closed in the flow
 - :doc:`signoff-d80-4` the first whole sign-off run
-- :doc:`mutants` the surviving mutants
+- :doc:`mutants` the surviving mutants and the tests that kill them
+- :doc:`clock` the clock tree: what the skew and macro lead really were, and
+  the LVT tree (base, c1, c2, c3)
+- :doc:`ir` where the static drop was, and the wide M8 and M9 grid
+- :doc:`signoff-c3` the closing sign-off run
+- :doc:`b0-eco` the B0 ECO on the A0 layout
+- :doc:`throughput` the random-spread throughput and the step from depth 72
+  to 80
+- :doc:`buffers` the buffers and inverters by source

@@ -152,7 +152,7 @@ def b0(report, args, layout, masters):
         print(f"      b0_{measure}_{mode:<14} {len(found)} found" + (f", {over} above 120 ps already" if over else ""))
         findings[measure].update(line[1] for line in found)
 
-    instances = sum(1 for component in layout.components.values() if not re.match(r"^(FILLER|DECAP)", component.master))
+    instances = sum(1 for component in layout.components.values() if not PHYSICAL.match(component.master))
     touched = len(findings["slew"]) + len(findings["hold"])
     limit = int(B0_TOUCH_SHARE * instances)
     report.check("b0_touch", touched <= limit,
