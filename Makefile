@@ -114,5 +114,10 @@ clean:
 include tools/scan_sim.mk
 include tools/equiv.mk
 include tools/views.mk
+include tools/eco.mk
+
+# B0: hold and transition ECO on the routed A0 database
+.PHONY: b0
+b0: $(B0_FINAL)/$(DESIGN).def $(B0_FINAL)/$(DESIGN).gds
 include model/model.mk
 include ci.mk

@@ -1,9 +1,10 @@
 # Continuous integration and the whole sign-off
 
 SIGNOFF_CONFIG := signoff/pfb.toml
+B0_SIGNOFF_CONFIG := signoff/pfb_b0.toml
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-layout ci-early check-floorplan check-flow check-targets signoff
+.PHONY: ci ci-function ci-layout ci-early check-floorplan check-flow check-targets check-b0 signoff
 
 # RTL, testbench and the reference model
 ci-function:
@@ -34,7 +35,13 @@ check-targets: final
 	python3 scripts/check_targets.py outline vt hold_buffers clock b0 --def $(CHECK_DEF) \
 	  --sdc $(SDC) --shift-sdc $(SHIFT_SDC) --work $(BUILD)/targets --platform $(PLATFORM_DIR)
 
-# Rebuilds the design from its sources and runs the whole sign-off and the own checks.
-signoff: final
+check-b0: b0
+	python3 scripts/check_b0.py touch vt hold_buffers setup --start $(B0_START)/final/$(DESIGN).def \
+	  --def $(B0_FINAL)/$(DESIGN).def --timing $(B0_WORK)/final.txt --platform $(PLATFORM_DIR)
+
+# Rebuilds A0 and then B0 from the sources, and runs the whole sign-off on each
+# and the own checks.
+signoff: final b0
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory scan-shift reset-x check-targets
+	signoff run $(B0_SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory scan-shift reset-x check-targets check-b0

@@ -210,6 +210,26 @@ def def_weak_drivers(text):
     return "".join(pieces), "every buffer and inverter at its weakest drive"
 
 
+def def_many_moved(text):
+    found, offset = components(text)
+    pieces = []
+    last = 0
+    moved = 0
+    for index, match in enumerate(found):
+        if index % 20 or re.match(r"(FILLER|DECAP|TAPCELL)", match.group(3)):
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", match.group(1))
+        if not place or place.group(1) == "FIXED":
+            continue
+        start = offset + match.start(1) + place.start(2)
+        end = offset + match.start(1) + place.end(2)
+        pieces.append(text[last:start] + str(int(place.group(2)) + 54))
+        last = end
+        moved += 1
+    pieces.append(text[last:])
+    return "".join(pieces), f"{moved} cells moved one site east"
+
+
 # cases: name, input, edit or bad file, check, text that the failure must show
 
 CASES = [
@@ -230,6 +250,7 @@ CASES = [
     ("targets_hold_buffers", "def", def_many_hold_buffers, "targets hold_buffers", "FAIL  hold_buffers"),
     ("targets_clock_bypass", "def", def_clock_bypass, "targets clock", "FAIL  clk_tree"),
     ("targets_b0_weak_drivers", "def", def_weak_drivers, "targets b0", "FAIL  b0_touch"),
+    ("b0_many_moved", "def", def_many_moved, "b0 touch", "FAIL  b0_touched"),
 ]
 
 
@@ -249,6 +270,9 @@ def command(check, netlist, layout, config, args, work):
     if check == "floorplan":
         return python + [str(SCRIPTS / "check_floorplan.py"), "--def", str(layout), "--config", str(config),
                          "--rtl", str(ROOT / "rtl"), "--platform", args.platform]
+    if check.startswith("b0 "):
+        return python + [str(SCRIPTS / "check_b0.py"), *check.split()[1:], "--start", str(args.def_path),
+                         "--def", str(layout), "--platform", args.platform]
     targets = check.split()[1:]
     return python + [str(SCRIPTS / "check_targets.py"), *targets, "--def", str(layout),
                      "--sdc", str(ROOT / "constraints/pfb_func.sdc"),
