@@ -110,18 +110,18 @@ proc buffer_before {cell pin x y name} {
     }
 }
 
-# Adds delay buffers ahead of the chain until the SRAM is no earlier than the
-# goal, spread from the tap towards the SRAM so that no long wire is left, and
-# returns the chain's first input.
-proc fill_chain {pin head tap_x tap_y x y goal cell} {
+# Adds delay buffers ahead of the leaf until the SRAM is no earlier than the
+# goal, spread from the tap towards the SRAM so that no long wire is left. The
+# head stays beside the tap's driver: a delay buffer placed out on the tap's
+# own net had left the tree's root net at 127 ps of transition in run c3.
+proc fill_chain {pin leaf tap_x tap_y x y goal cell} {
     for {set stage 1} {$stage <= 12} {incr stage} {
         if {[clock_arrival [$pin getName] slow] >= $goal - 8} break
-        set share [expr {1.0 / ($stage + 1)}]
-        set head [buffer_before $cell $head [expr {$tap_x + ($x - $tap_x) * $share}] \
-            [expr {$tap_y + ($y - $tap_y) * $share}] sram_clock_delay]
+        set share [expr {double($stage) / ($stage + 1)}]
+        buffer_before $cell $leaf [expr {$tap_x + ($x - $tap_x) * $share}] \
+            [expr {$tap_y + ($y - $tap_y) * $share}] sram_clock_delay
         estimate_parasitics -placement
     }
-    return $head
 }
 
 set radius $::env(PFB_SRAM_TAP_RADIUS)
@@ -140,8 +140,8 @@ foreach entry $::sram_clock_pins {
     set leaf [buffer_before $chain_cell $pin $leaf_x $y sram_clock_leaf]
     set head [buffer_before $chain_cell $leaf $tap_x $tap_y sram_clock_head]
     estimate_parasitics -placement
-    set head [fill_chain $pin $head $tap_x $tap_y $leaf_x $y $goal $delay_cell]
-    dict set chains [$pin getName] [list $head $leaf_x $y]
+    fill_chain $pin $leaf $tap_x $tap_y $leaf_x $y $goal $delay_cell
+    dict set chains [$pin getName] [list $head $leaf_x $y $leaf]
 }
 
 # The chains load the tree a little, and a far tap leaves a chain slow at the
@@ -153,7 +153,7 @@ for {set round 0} {$round < 3} {incr round} {
     set fast_goal [expr {[mean_flop_arrival fast] - $fast_lead}]
     set moved 0
     dict for {pin_name chain} $chains {
-        lassign $chain head x y
+        lassign $chain head x y leaf
         set excess [expr {max([clock_arrival $pin_name slow] - $goal, \
             2 * ([clock_arrival $pin_name fast] - $fast_goal - 20))}]
         if {$excess <= 15} continue
@@ -161,9 +161,11 @@ for {set round 0} {$round < 3} {incr round} {
         lassign [choose_tap $taps $x $y $radius $latest] tap_net tap_x tap_y
         $head disconnect
         $head connect $tap_net
+        set head [buffer_before $chain_cell $head $tap_x $tap_y sram_clock_head]
         estimate_parasitics -placement
         set pin [sta::sta_to_db_pin [get_pins $pin_name]]
-        dict set chains $pin_name [list [fill_chain $pin $head $tap_x $tap_y $x $y $goal $delay_cell] $x $y]
+        fill_chain $pin $leaf $tap_x $tap_y $x $y $goal $delay_cell
+        dict set chains $pin_name [list $head $x $y $leaf]
         incr moved
     }
     if {!$moved} break
