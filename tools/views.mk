@@ -99,4 +99,4 @@ $(eval $(call views_revision,a0,A0))
 $(eval $(call views_revision,b0,B0))
 
 .PHONY: views views-a0 views-b0
-views: views-a0
+views: views-a0 views-b0
