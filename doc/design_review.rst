@@ -62,7 +62,8 @@ from a second reading of the plan and the requirements.
      - high
      - The early tap is sized at FF for B0's hold and deducted from every
        macro-input budget at SS.
-     - Placed and routed timing reports and the B0 dry run (runs/)
+     - The macro lead at SS and FF in the clock targets check, and sign-off
+       at B0's limits on the A0 layout (runs/clock.rst, runs/b0-eco.rst)
    * - R6
      - A first-in first-out return queue drains only every other cycle when
        queued returns step by two banks against a busy exit, and the port has
@@ -114,7 +115,8 @@ from a second reading of the plan and the requirements.
        instances can fix.
      - medium
      - The A0 flow repairs hold with at least 5 ps of margin in both modes.
-     - The B0 dry run on each routed database (runs/)
+     - Sign-off at B0's limits on the A0 layout, the B0 ECO and its touch
+       count (runs/b0-eco.rst)
    * - C1
      - No port tells the controller when the block's refresh gap is, so a
        controller refreshing on its own timer can close a channel for 820
