@@ -90,7 +90,7 @@ Power
 -----
 
 The block has one supply, VDD and VSS. Its power pins are its M9 straps, which
-run north to south over the whole core height, 28 for each net. The grid below
+run north to south over the whole core height, about 50 for each net. The grid below
 them is the block's own.
 
 .. list-table::
@@ -128,13 +128,13 @@ them is the block's own.
      - the top's mesh, drawn in the block
    * - M9
      - north-south
-     - 4.4
-     - 10.8
+     - 2.0
+     - 6.0
      - the top's mesh and the block's power pins
 
 The pitch is that of one pair of straps, with 1 um between neighbours on M8 and
-M9. On M9 the VSS straps stand at x 3.16 um and every 10.8 um after it, and the
-VDD straps 5.4 um east of each (centre lines, from the die's west edge).
+M9. On M9 the straps of one net stand every 6 um and those of the other 3 um
+east of them (the routed DEF gives the exact centre lines).
 
 The static IR drop figures of the block assume that the top's bumps land on
 these M9 straps on a 40 um grid. Each grid point from x 20 to 300 um and y 20

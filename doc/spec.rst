@@ -409,9 +409,9 @@ rail. The limit is 2% of the supply per rail.
 
 The block draws about 150 mW on 0.068 mm2, 2.2 W/mm2, so most of the drop is
 spreading from the bumps. M8 and M9 carry no signal and are nearly all metal:
-M8 straps are 2 um wide (the layer's maximum) with 1 um gaps, M9 straps 4.4 um
-wide with 1 um gaps. M5 to M7 keep the kit's narrow straps, which take about
-7%, 14% and 12% of those layers' tracks.
+M8 and M9 straps are 2 um wide (both layers' maximum) with 1 um gaps. M5 to M7
+keep the kit's narrow straps, which take about 7%, 14% and 12% of those
+layers' tracks.
 
 Scan
 ----

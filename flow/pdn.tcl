@@ -16,11 +16,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
 
-# M8 and M9 carry no signal, so they are nearly all metal: M8 at its 2 um
-# maximum width, M9 4.4 um wide. With the narrow straps of the first grid,
-# spreading from the bumps on these two layers was most of the 4.6% drop.
+# M8 and M9 carry no signal, so they are two thirds metal, in straps of the
+# 2 um that both allow (M9's limit is in the rule deck, not the LEF). With the
+# narrow straps of the first grid, spreading from the bumps on these two
+# layers was most of the 4.6% drop.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 4.4 -spacing 1.0 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -103,9 +103,19 @@ decided.
      - 139 after repair
      - 0
      - 65.7%
+   * - c4
+     - 80
+     - final, sign-off, B0
+     - 110,517
+     - +39.8
+     - 0
+     - 21.2 / 8.0 (global route)
+     - 134 after repair
+     - 0
+     - 65.7%
 
 The routed picture ``pfb_final.png`` is made by ``flow/picture.tcl`` from the
-final DEF of c3 (``make`` writes it to ``build/pfb/final/pfb.png``).
+final DEF of c4 (``make`` writes it to ``build/pfb/final/pfb.png``).
 
 Records
 -------
@@ -119,7 +129,9 @@ Records
 - :doc:`clock` the clock tree: what the skew and macro lead really were, and
   the LVT tree (base, c1, c2, c3)
 - :doc:`ir` where the static drop was, and the wide M8 and M9 grid
-- :doc:`signoff-c3` the closing sign-off run
+- :doc:`signoff-c3` the sign-off run on c3, stopped early, and the clock
+  chain on the root net
+- :doc:`signoff-c4` the closing sign-off runs of A0 and B0
 - :doc:`b0-eco` the B0 ECO on the A0 layout
 - :doc:`throughput` the random-spread throughput and the step from depth 72
   to 80

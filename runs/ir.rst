@@ -148,12 +148,14 @@ routed DEF) and analysed it with the same power and the corrected bump sites.
    * - as above, M7 straps twice as dense
      - 1.25%
      - 1.09%
-   * - M8 2.0 um at 6.0 um, M9 4.4 um at 10.8 um, V8 every 0.5 um (chosen)
+   * - M8 2.0 um at 6.0 um, M9 4.4 um at 10.8 um, V8 every 0.5 um (runs c2
+       to c4)
      - 1.33%
      - 1.17%
 
 M8 and M9 carry no signal, so they were made nearly all metal: M8 at its 2 um
-maximum width with 1 um gaps, M9 4.4 um wide with 1 um gaps. Denser M7 straps
+maximum width with 1 um gaps, M9 4.4 um wide with 1 um gaps (which the rule
+deck later refused, see below). Denser M7 straps
 gained 0.03 points and would take signal tracks, so M5 to M7 stay as they were.
 A V8 array every 0.5 um (36 cuts a crossing) costs 0.05 points against the
 densest one and has a sixth of its cuts.
@@ -166,4 +168,19 @@ the M5 tracks, 14% of M6 and 12% of M7. Global routing ended with 111 tracks of
 overflow in run base and 125 in run c2, the first run with the new grid (its
 clock tree differs too), and detailed routing of c2 left no violation.
 
-The sign-off figures of the closing run are in its record.
+Sign-off and the M9 width
+-------------------------
+
+The whole sign-off run on run c4 passed the drop check at 1.04% on VDD and
+1.04% on VSS (``ir/VDD.log``, ``ir/VSS.log``), and the own analysis on the same
+layout and power gives the same two figures. Its DRC check failed, though, on
+the 4.4 um M9 straps::
+
+    FAIL  drc          3 of 4 items passed, 5915 s
+            fail rule/M9.W.5: 53 of 'Max. width of M9 : 2000nm' at (84.16, 110.16) in pfb, ... ; stock blocks have none
+
+The technology LEF gives M9 no maximum width, but the rule deck limits it to
+2 um, as the LEF does for M8. M9 now has M8's straps, 2 um wide with 1 um gaps
+(run c5). On c4's placement and power the own analysis gives 1.38% on VDD and
+1.46% on VSS for that grid, against 1.04% with the wide straps.
+
