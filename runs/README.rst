@@ -113,6 +113,16 @@ decided.
      - 134 after repair
      - 0
      - 65.7%
+   * - c5
+     - 80
+     - final (c4 with 2 um M9 straps), grid checks, B0
+     - 110,517
+     - +39.8
+     - 0
+     - as c4
+     - as c4
+     - 0
+     - 65.7%
 
 The routed picture ``pfb_final.png`` is made by ``flow/picture.tcl`` from the
 final DEF of c4 (``make`` writes it to ``build/pfb/final/pfb.png``).

@@ -138,3 +138,31 @@ Not checked
 Only slack, electrical and frozen were run on the B0 layout. Equivalence with
 the A0 RTL, routing, antennas, DRC, LVS, IR drop and the gate-level
 simulations of B0 are still to run.
+
+B0 on run c4
+------------
+
+``make b0`` on the closing A0 layout (run c4, and again on c5, whose cells and
+signal wires are the same) started from 0 hold misses at B0's limits (worst
++3.0 ps at FF) and 12 pins over 90 ps at SS. Round 1 added 5 buffers and
+resized 6 cells, rerouted 24 nets and left no routing violation; round 2 found
+nothing to repair::
+
+    round 1 routed   func_slow  hold     0 endpoints (worst   15.6 ps), slew   12 pins, setup worst    42.9 ps, 0 slew pins on clock nets
+    round 1 routed   func_fast  hold     0 endpoints (worst    3.0 ps), slew    0 pins, setup worst   221.1 ps, 0 slew pins on clock nets
+    round 1 touched 11 instances of 110535: added 5 resized 6 moved 0 removed 0
+    round 2: nothing to repair
+
+``make check-b0``::
+
+    PASS  b0_touched             11 of 110535 A0 instances added, resized, moved or removed, 0.01% (limit 3%, aim 2%)
+    PASS  slvt_share             11551 of 110522 cells SLVT, 10.5% (limit 28%); LVT 10029, RVT 88942
+    PASS  hold_buffers           6161 cells named hold*, 492.7 of 16318.3 um2, 3.02% of the cell area (limit 7%)
+    PASS  b0_setup               worst setup slack at SS 42.9 ps over func, shift (build/pfb_b0/eco/final.txt)
+
+The whole sign-off run on this B0 layout is in ``runs/signoff-c4.rst``. The
+B0 list is this short because the A0 margins were set from it: the A0 flow
+repairs hold 5 ps past A0's uncertainty, which is B0's 10 ps, and sign-off at
+B0's limits on the unchanged A0 found no hold miss (item "What B0 had to fix"
+above). No picture of the B0 layout was made: with 11 cells changed, none
+would show at the picture's scale.
