@@ -181,11 +181,12 @@ With x8 devices the DDR4-3200 tFAW of 21 ns is 24 core clocks, so one channel
 opens at most four rows every 24 cycles, and four channels open 16 rows in 24
 cycles, or one every 1.5 cycles. tRC (51) keeps a bank busy for 51 cycles, so a
 channel needs requests for at least 51 / 6 = 8.5 different banks in flight to
-keep up with tFAW. With decisions spread evenly over 64 banks and 96 window
-entries, each channel sees about 24 entries over its 16 banks. Refresh closes
-each channel for about 440 cycles in 8,580 (5%). The block alone can therefore
-reach about 1.6 cycles per fetch, below the requirement of one fetch every three
-cycles. The controller's writes take their share by holding ``memN_ready`` low.
+keep up with tFAW. With decisions spread evenly over 64 banks and the 80 window
+entries of the frozen ``WINDOW_DEPTH``, each channel sees about 20 entries over
+its 16 banks. Refresh closes each channel for about 440 cycles in 8,580 (5%).
+The block alone can therefore reach about 1.6 cycles per fetch, below the
+requirement of one fetch every three cycles; the testbench's random spread
+measures 1.686. The controller's writes take their share by holding ``memN_ready`` low.
 The sustained workload of the testbench measures the figure with the memory
 always ready.
 
