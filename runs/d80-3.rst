@@ -43,8 +43,9 @@ Setup closes at SS in the flow's own extracted timing, with every hold path at
 least 5.8 ps positive at FF, so the A0 hold margin of 5 ps for B0 holds here.
 The router left no violation and found no antenna violation. Synthesis gave
 75,029 cells and 20,710 flip-flops. Of the 112,010 routed standard cells,
-53,000 are buffers and inverters from repair, the clock tree, hold fixing and
-the scan_en tree, which is why the count stays far above 80,000.
+53,274 are buffers and inverters, which is why the count stays far above
+80,000. 14,442 of them are inverters from synthesis, and the rest come from
+repair, the clock tree, hold fixing and the scan_en tree (see :doc:`buffers`).
 
 The whole sign-off run on this database could not read the final netlist: the
 scan_en tree's buffers and their nets had the same names, which Yosys refuses,
