@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/pfb.toml
 B0_SIGNOFF_CONFIG := signoff/pfb_b0.toml
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-layout ci-early check-floorplan check-flow check-targets check-b0 signoff
+.PHONY: ci ci-function ci-layout ci-early check-floorplan check-flow check-targets check-b0 signoff release
 
 # RTL, testbench and the reference model
 ci-function:
@@ -40,8 +40,14 @@ check-b0: b0
 	  --def $(B0_FINAL)/$(DESIGN).def --timing $(B0_WORK)/final.txt --platform $(PLATFORM_DIR)
 
 # Rebuilds A0 and then B0 from the sources, and runs the whole sign-off on each
-# and the own checks.
+# and the own checks. A release run adds the release bars, under which an open
+# item fails.
+SIGNOFF_FLAGS ?=
+
 signoff: final b0
-	signoff run $(SIGNOFF_CONFIG)
-	signoff run $(B0_SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	signoff run $(B0_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory scan-shift reset-x check-targets check-b0
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
