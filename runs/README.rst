@@ -123,9 +123,21 @@ decided.
      - as c4
      - 0
      - 65.7%
+   * - c5 sign-off
+     - 80
+     - ``make signoff`` from a clean clone: A0, B0, sign-off of both
+     - 110,517
+     - +43.0 (sign-off)
+     - 0
+     - 20.7 / 8.0 (sign-off)
+     - as c4
+     - 0
+     - 65.7%
 
 The routed picture ``pfb_final.png`` is made by ``flow/picture.tcl`` from the
-final DEF of c4 (``make`` writes it to ``build/pfb/final/pfb.png``).
+final DEF of c5 in the sign-off run (``make`` writes it to
+``build/pfb/final/pfb.png``). It is the same picture as c4's, since the
+picture leaves out the M9 straps.
 
 Records
 -------
@@ -141,7 +153,10 @@ Records
 - :doc:`ir` where the static drop was, and the wide M8 and M9 grid
 - :doc:`signoff-c3` the sign-off run on c3, stopped early, and the clock
   chain on the root net
-- :doc:`signoff-c4` the closing sign-off runs of A0 and B0
+- :doc:`signoff-c4` the sign-off runs of A0 and B0 on c4, and the grid
+  checks on c5
+- :doc:`signoff-c5` ``make signoff`` from a clean clone: both revisions
+  signed off
 - :doc:`b0-eco` the B0 ECO on the A0 layout
 - :doc:`throughput` the random-spread throughput and the step from depth 72
   to 80
