@@ -18,6 +18,13 @@ SYNTH := $(BUILD)/synth
 STAMPS := $(BUILD)/stamps
 
 RTL := $(sort $(wildcard rtl/*.sv))
+# The RTL that simulations, sign-off's RTL checks and the hand-off use is a
+# copy of rtl/ with the four-state ECO applied. Synthesis reads rtl/, so the
+# released netlists stay as they were built.
+RTL_ECO_DIR := build/rtl_eco
+RTL_ECO_PATCH := eco/four_state.patch
+RTL_ECO := $(patsubst rtl/%,$(RTL_ECO_DIR)/%,$(RTL))
+
 SDC := constraints/pfb_func.sdc
 SHIFT_SDC := constraints/pfb_shift.sdc
 FLOW_CONFIG := flow/config.mk
@@ -109,6 +116,19 @@ $(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def flow/picture.tcl
 
 clean:
 	rm -rf $(BUILD)
+
+# patched RTL
+.PHONY: rtl-eco
+rtl-eco: $(RTL_ECO)
+
+$(RTL_ECO) &: $(RTL) $(RTL_ECO_PATCH)
+	rm -rf $(RTL_ECO_DIR).new
+	mkdir -p $(RTL_ECO_DIR).new
+	cp $(RTL) $(RTL_ECO_DIR).new/
+	patch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(RTL_ECO_DIR).new < $(RTL_ECO_PATCH)
+	! ls $(RTL_ECO_DIR).new/*.rej 2>/dev/null
+	rm -rf $(RTL_ECO_DIR)
+	mv $(RTL_ECO_DIR).new $(RTL_ECO_DIR)
 
 # simulations of the layout, equivalence, protocol models and checks
 include tools/scan_sim.mk
