@@ -403,12 +403,18 @@ Power grid
 
 The grid has M1 and M2 rails, straps on M5, M6 and M7, and the top's M8 and M9
 mesh modelled over the block. The macros connect from their M4 supply pins to
-the M5 straps. Signals stay on M1 to M7. Static IR drop is computed with 3.5 mW
-for each 64x256 macro and 2 mW for each 256x64, and fed at assumed bump sites on
-M9 on a 40 um grid over the whole block, eight columns by five rows for each
-rail. The limit is 2% of the supply per rail.
+the M5 straps. Signals stay on M1 to M7. Static IR drop is budgeted with 3.5 mW
+for each 64x256 macro and 2 mW for each 256x64, fed at assumed bump sites on M9
+on a 40 um grid over the whole block, eight columns by five rows for each rail.
+The limit is 2% of the supply per rail. The sign-off drop analysis adds these
+figures to the power that its power run already gives each macro from Liberty
+(about 3.1 mW), so it takes about 6.6 mW for each 64x256 and 5.1 mW for each
+256x64. That counts the macros twice and is more pessimistic than the budget,
+and we keep it.
 
-The block draws about 150 mW on 0.068 mm2, 2.2 W/mm2, so most of the drop is
+With the macros at 3.5 and 2 mW the block draws 93.5 mW on 0.068 mm2
+(1.4 W/mm2) in the workload at TT, 33.5 mW of it in the standard cells. The
+drop analysis takes 149.4 mW (2.2 W/mm2). In both cases most of the drop is
 spreading from the bumps. M8 and M9 carry no signal and are nearly all metal:
 M8 and M9 straps are 2 um wide (both layers' maximum) with 1 um gaps. M5 to M7
 keep the kit's narrow straps, which take about 7%, 14% and 12% of those

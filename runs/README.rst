@@ -161,3 +161,5 @@ Records
 - :doc:`throughput` the random-spread throughput and the step from depth 72
   to 80
 - :doc:`buffers` the buffers and inverters by source
+- :doc:`power` the block's power by cell group, and what the sign-off power
+  figure counts

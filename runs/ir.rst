@@ -13,8 +13,14 @@ Method
 ``scripts/ir_level.tcl`` runs OpenROAD's static analysis on a routed DEF with
 the instance power of a sign-off power run (its ``power/instances.tsv``, plus
 the specification's 3.5 and 2 mW for each macro), the kit's sheet and cut
-resistances and the bump sites of ``signoff/pfb.toml``. On the d80-4 rebuild
-(run base below) it gives 31.98 mV, 4.57%, the sign-off figure to the digit.
+resistances and the bump sites of ``signoff/pfb.toml``. The power run already
+gives each macro its Liberty power of about 3.1 mW, so this analysis, like the
+sign-off drop check, takes each macro at its Liberty power plus the
+specification's figure. That counts the macros twice, about 149 mW for the
+block against 93.5 mW on c5 with the macros at the specification's figures
+alone (Power by cell group), and every drop in this record is taken that way.
+On the d80-4 rebuild (run base below) it gives 31.98 mV, 4.57%, the sign-off
+figure to the digit.
 ``scripts/ir_levels.py`` then runs it once more for each layer and cut level
 with that level's resistance divided by 1,000. The fall of the worst drop says
 how much that level carries. The levels are not independent: an ideal M5 also
@@ -116,13 +122,14 @@ Run base, sign-off power run ``--only power,ir`` on 2026-12-20 (worst VDD
 The cuts and the rails carry little. The drop is spreading in the straps, and
 above all in M9 and M8, which fed the whole block from 1.6 um straps 21.6 um
 apart: with M9 ideal the worst VDD drop falls from 32.0 to 11.8 mV. The array
-and the logic differ little, since the whole block draws about 2.2 W/mm2 and
-the macros' own 3.5 mW comes in over 62 M4 bars each. The east edge had no bump
-column at all: ``scripts/bump_sites.py`` stopped the 40 um grid at the last M9
-strap (x 290.6 um), so the site at x 300 um, inside the 306.7 um die, was left
-out, and the south-east macros were fed from x 269 um. That was a fault of the
-generator and not the specification's feed model, which puts the bumps over the
-whole block.
+and the logic differ little, since the analysis spreads about 2.2 W/mm2 over
+the whole block and each buffer macro's load of about 6.6 mW (3.1 mW from
+Liberty and the specification's 3.5 mW) comes in over 62 M4 bars. The east edge
+had no bump column at all: ``scripts/bump_sites.py`` stopped the 40 um grid at
+the last M9 strap (x 290.6 um), so the site at x 300 um, inside the 306.7 um
+die, was left out, and the south-east macros were fed from x 269 um. That was a
+fault of the generator and not the specification's feed model, which puts the
+bumps over the whole block.
 
 Grid trials
 -----------

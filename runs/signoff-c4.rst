@@ -153,9 +153,12 @@ Before and after
      -
      - 11 of 110,535 (5 added, 6 resized)
 
-The skew, insertion and lead figures are from ``scripts/check_targets.py``
-with the wires read back from SPEF (see the clock record); d80-4's are from
-its rebuild, measured the same way.
+The skew, insertion and lead figures are from ``scripts/check_targets.py`` with
+the wires read back from SPEF (see the clock record); d80-4's are from its
+rebuild, measured the same way. The power row is the sign-off figure, which
+counts each macro twice, at its Liberty power and again at the specification's
+figure. With the macros at the specification's figures alone, c5 (c4's cells
+unchanged) draws 93.5 mW (run record Power by cell group).
 
 Worst paths, A0
 ---------------

@@ -147,6 +147,12 @@ Figures
      -
      - 0 changes each
 
+The power row is the sign-off figure and not the block's power. It counts each
+macro twice, at its Liberty power and again at the specification's figure, and
+the IR drop is taken with the same power. With the macros at the
+specification's figures alone the block draws 93.5 mW (run record Power by
+cell group).
+
 The own checks, in the same run::
 
     PASS scan shift: 16 chains, 20710 flops
@@ -552,4 +558,6 @@ What was not run
 The sign-off command's DRC reads 143 of the die's 713 windows, as it does by
 default, and no other draw (--seed) was run. Paths through the SRAMs rest
 on their typical-only timing views, and power and IR drop on the
-specification's macro figures, so those figures are estimates.
+specification's macro figures, so those figures are estimates. Note that the
+sign-off power and IR drop take each macro at its Liberty power plus the
+specification's figure, as said under Figures.
