@@ -334,7 +334,7 @@ module pfb_tb;
 
   function automatic logic [63:0] make_word(int channel, int group, int bank);
     logic [63:0] w;
-    w = {rng_dec.next()};
+    w = rng_dec.next();
     w[1:0] = 2'(channel);
     w[3:2] = 2'(group);
     w[5:4] = 2'(bank);
@@ -347,6 +347,7 @@ module pfb_tb;
     int channel;
     int group;
     int bank;
+    bit hot;
     i = dec_counter;
     dec_counter++;
     case (dec_pattern)
@@ -372,7 +373,8 @@ module pfb_tb;
       end
       P_HOTSPOT: begin
         channel = rng_dec.below(4);
-        if (rng_dec.chance(600)) begin
+        hot = rng_dec.chance(600);
+        if (hot) begin
           group = hot_bank[channel] & 3;
           bank = hot_bank[channel] >> 2;
         end else begin
@@ -554,6 +556,7 @@ module pfb_tb;
     int i;
     longint exit_edge;
     longint release_edge;
+    int return_latency;
     bit unwaited;
     int id;
     cnt_fetches++;
@@ -577,10 +580,12 @@ module pfb_tb;
       else
         sb.request(i & 511, 2'(i >> 9));
     end
-    if (mem_directed)
+    if (mem_directed) begin
       release_edge = -1;
-    else
-      release_edge = a + rng_mem.range(lat_min, lat_max);
+    end else begin
+      return_latency = rng_mem.range(lat_min, lat_max);
+      release_edge = a + return_latency;
+    end
     id = memory.accept(c, last_tag[c], last_addr[c], a, release_edge, !mem_directed);
   endfunction
 
@@ -760,13 +765,16 @@ module pfb_tb;
     else if (dec_permille > 0 && ((n + 1 - t0) % dec_every) == dec_phase)
       offer = rng_dec.chance(dec_permille);
     dec_valid = offer;
-    dec_data = offer ? next_word() : make_word(0, 0, 0) & 64'hFFFF_0000_0000_0000;
-    if (offer)
+    if (offer) begin
+      dec_data = next_word();
       dec_last_offer = n + 1;
+    end else
+      dec_data = make_word(0, 0, 0) & 64'hFFFF_0000_0000_0000;
   endfunction
 
   function automatic void drive_ready(longint n);
     bit r;
+    bit stall;
     for (int c = 0; c < 4; c++) begin
       case (ready_mode[c])
         R_HIGH: r = 1'b1;
@@ -775,11 +783,14 @@ module pfb_tb;
           if (stall_left[c] > 0) begin
             stall_left[c]--;
             r = 1'b0;
-          end else if (rng_ready.chance(stall_permille)) begin
-            stall_left[c] = rng_ready.range(stall_min, stall_max);
-            r = 1'b0;
-          end else
-            r = rng_ready.chance(ready_permille[c]);
+          end else begin
+            stall = rng_ready.chance(stall_permille);
+            if (stall) begin
+              stall_left[c] = rng_ready.range(stall_min, stall_max);
+              r = 1'b0;
+            end else
+              r = rng_ready.chance(ready_permille[c]);
+          end
         end
         default: r = (n + 1 >= ready_release[c]);
       endcase
@@ -900,6 +911,9 @@ module pfb_tb;
   function automatic bit injected_return(longint n, output logic [10:0] tag, output logic [511:0] data);
     int kind;
     int s;
+    int age;
+    int lap_step;
+    logic [63:0] word;
     kind = rng_mem.below(3);
     if (kind == 0 && sent_tags.size() > 0) begin
       s = rng_mem.below(sent_tags.size());
@@ -907,20 +921,26 @@ module pfb_tb;
       data = sent_data[s] ^ {8{64'h0123_4567_89AB_CDEF}};
       return 1'b1;
     end
-    s = slot_of(n - rng_mem.below(latency));
+    age = rng_mem.below(latency);
+    s = slot_of(n - age);
     if (kind == 1) begin
-      tag = {sb.lap[s] + 2'(rng_mem.range(1, 3)), 9'(s)};
+      lap_step = rng_mem.range(1, 3);
+      tag = {sb.lap[s] + 2'(lap_step), 9'(s)};
     end else begin
       tag = 11'(rng_mem.below(2048));
     end
-    data = {8{rng_mem.next()}};
+    word = rng_mem.next();
+    data = {8{word}};
     return 1'b1;
   endfunction
 
   function automatic void drive_return(longint n);
     bit valid;
+    bit inject;
+    bit background;
     logic [10:0] tag;
     logic [511:0] data;
+    logic [63:0] idle_word;
     int id;
     pending_t p;
     valid = 1'b0;
@@ -976,16 +996,25 @@ module pfb_tb;
         end
         S_HOLD: ;
         default: begin
-          if (inject_permille > 0 && rng_mem.chance(inject_permille))
+          inject = 1'b0;
+          if (inject_permille > 0)
+            inject = rng_mem.chance(inject_permille);
+          if (inject) begin
             valid = injected_return(n, tag, data);
-          else if (rng_mem.chance(700))
-            valid = background_return(n, 8'h00, tag, data);
+          end else begin
+            background = rng_mem.chance(700);
+            if (background)
+              valid = background_return(n, 8'h00, tag, data);
+          end
         end
       endcase
     end else begin
       while (memory.due.size() > 0 && !memory.pending.exists(memory.due[0]))
         void'(memory.due.pop_front());
-      if (inject_permille > 0 && rng_mem.chance(inject_permille))
+      inject = 1'b0;
+      if (inject_permille > 0)
+        inject = rng_mem.chance(inject_permille);
+      if (inject)
         valid = injected_return(n, tag, data);
       else if (memory.due.size() > 0) begin
         p = memory.take(memory.due.pop_front(), n + 1);
@@ -1003,9 +1032,15 @@ module pfb_tb;
         void'(sent_data.pop_front());
       end
     end
+    // An idle return port carries a random tag and data word. The data word is drawn on every edge, also while a
+    // return is sent, to keep the stimulus that Verilator gave each seed.
     mem_ret_valid = valid;
-    mem_ret_tag = valid ? tag : 11'(rng_mem.below(2048));
-    mem_ret_data = valid ? data : {8{rng_mem.next()}};
+    if (valid)
+      mem_ret_tag = tag;
+    else
+      mem_ret_tag = 11'(rng_mem.below(2048));
+    idle_word = rng_mem.next();
+    mem_ret_data = valid ? data : {8{idle_word}};
     if (memory.worst_latency > RETURN_BOUND && !bound_reported) begin
       bound_reported = 1'b1;
       fail($sformatf("bench: the memory model broke the 1,024-cycle return bound (%0d)", memory.worst_latency));

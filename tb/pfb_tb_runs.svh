@@ -35,13 +35,17 @@
 
   task automatic background_reads();
     logic [7:0] choice [$];
+    int pick;
+    int gap;
     choice = '{A_ID, A_STATUS, A_LATENCY, A_GUARD, A_T_RC, A_T_REFI, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15,
                8'h16, 8'h17, 8'h18, 8'h19, 8'h1A, 8'h1B, 8'h06, 8'h3F};
     while (background_on) begin
       background_busy = 1'b1;
-      check_read(choice[rng_test.below(choice.size())]);
+      pick = rng_test.below(choice.size());
+      check_read(choice[pick]);
       background_busy = 1'b0;
-      repeat (rng_test.range(1, 6))
+      gap = rng_test.range(1, 6);
+      repeat (gap)
         @(negedge reg_clk);
     end
   endtask
@@ -488,8 +492,10 @@
   task automatic run_timing();
     timing_t t;
     int new_latency;
+    int new_guard;
     int pattern;
     int mode;
+    int permille;
     start_block();
     wait_edges(20);
     lat_min = 4;
@@ -506,7 +512,8 @@
         t.t_refi = rng_test.range(t.t_rfc + t.t_rc + 80, 2000);
         new_latency = rng_test.range(256, 480);
       end
-      setup(new_latency, rng_test.range(8, 60), t);
+      new_guard = rng_test.range(8, 60);
+      setup(new_latency, new_guard, t);
       if (phase == 0)
         wait_until(t0 + 1000);
       for (int c = 0; c < 4; c++)
@@ -545,7 +552,8 @@
         end
       endcase
       dec_pattern = pattern;
-      all_ready(mode, rng_test.range(300, 900));
+      permille = rng_test.range(300, 900);
+      all_ready(mode, permille);
       stall_min = 20;
       stall_max = 200;
       stall_permille = 5;
@@ -631,6 +639,8 @@
   task automatic start_past_stop(int c);
     timing_t t;
     int start;
+    int block;
+    int offset;
     int span;
     int rfc;
     bit found;
@@ -638,8 +648,9 @@
     found = 1'b0;
     for (int attempt = 0; attempt < 200 && !found; attempt++) begin
       // the phase starts with bit 7 set, span edges before its gap
-      start = 256 * rng_test.range(2, 7) + 128;
-      start += rng_test.below(128);
+      block = rng_test.range(2, 7);
+      offset = rng_test.below(128);
+      start = 256 * block + 128 + offset;
       t.t_rc = rng_test.range(30, 120);
       span = rng_test.range(12, t.t_rc + 2);
       t.t_refi = start + span;
@@ -971,12 +982,19 @@
   task automatic run_random();
     timing_t t;
     int patterns [6];
+    bit new_timing;
+    int new_latency;
+    int new_guard;
+    int pick;
+    int edges;
+    int reset_edges;
     patterns = '{P_ROTATE, P_RANDOM, P_SAMEBANK, P_ONECHANNEL, P_GROUPS, P_HOTSPOT};
     start_block();
     wait_edges(20);
     for (int phase = 0; phase < 3; phase++) begin
       t = reset_timing();
-      if (rng_test.chance(500)) begin
+      new_timing = rng_test.chance(500);
+      if (new_timing) begin
         t.t_rc = rng_test.range(30, 90);
         t.t_rrd_s = rng_test.range(1, 4);
         t.t_rrd_l = rng_test.range(2 * t.t_rrd_s + 1, 12);
@@ -984,10 +1002,14 @@
         t.t_rfc = rng_test.range(50, 400);
         t.t_refi = rng_test.range(t.t_rfc + t.t_rc + 80, 3000);
       end
-      setup(rng_test.range(256, 480), rng_test.range(10, 80), t);
+      // The guard is drawn before LATENCY to keep the stimulus that Verilator gave each seed.
+      new_guard = rng_test.range(10, 80);
+      new_latency = rng_test.range(256, 480);
+      setup(new_latency, new_guard, t);
       if (phase == 0)
         wait_until(t0 + 1000);
-      dec_pattern = patterns[rng_test.below(6)];
+      pick = rng_test.below(6);
+      dec_pattern = patterns[pick];
       dec_channel = rng_test.below(4);
       for (int c = 0; c < 4; c++) begin
         hot_bank[c] = rng_test.below(16);
@@ -1008,13 +1030,18 @@
       wait_edges(1200);
       stop_background();
       set_enable(1'b0);
-      wait_edges(rng_test.range(50, 300));
+      edges = rng_test.range(50, 300);
+      wait_edges(edges);
       set_enable(1'b1);
       if (seed % 2 == 0 && phase == 1) begin
-        wait_edges(rng_test.range(200, 600));
-        core_reset(rng_test.range(2, 40));
+        edges = rng_test.range(200, 600);
+        wait_edges(edges);
+        reset_edges = rng_test.range(2, 40);
+        core_reset(reset_edges);
         wait_edges(20);
-        setup(rng_test.range(256, 480), rng_test.range(10, 80), reset_timing());
+        new_guard = rng_test.range(10, 80);
+        new_latency = rng_test.range(256, 480);
+        setup(new_latency, new_guard, reset_timing());
         set_enable(1'b1);
       end
       wait_edges(900);
