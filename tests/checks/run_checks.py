@@ -235,7 +235,7 @@ def def_many_moved(text):
 CASES = [
     ("scan_shift_broken_chain", "netlist", netlist_broken_chain, "scan_shift", "do not run from scan_in to scan_out"),
     ("scan_shift_stuck_enable", "netlist", netlist_stuck_enable, "scan_shift", "FAIL scan shift simulation"),
-    ("reset_x_undriven_control", "netlist", netlist_undriven_control, "reset_x", "UNKNOWN cell_valid"),
+    ("four_state_undriven_control", "netlist", netlist_undriven_control, "four_state", "UNKNOWN cell_valid"),
     ("equiv_changed_gate", "netlist", netlist_changed_gate, "equiv", "equiv: FAIL, the netlist differs"),
     ("floorplan_flipped_macro", "def", def_flipped_macro, "floorplan", "FAIL  buffer_facing"),
     ("floorplan_macro_outside", "def", def_macro_outside, "floorplan", "FAIL  macros_in_core"),
@@ -256,8 +256,8 @@ CASES = [
 
 def command(check, netlist, layout, config, args, work):
     python = [sys.executable]
-    if check in ("scan_shift", "reset_x"):
-        script = "scan_shift.py" if check == "scan_shift" else "reset_x_sim.py"
+    if check in ("scan_shift", "four_state"):
+        script = "scan_shift.py" if check == "scan_shift" else "four_state_sim.py"
         return python + [str(SCRIPTS / script), "--netlist", str(netlist), "--top", "pfb",
                          "--cells", f"{args.platform}/verilog/stdcell", "--macros", str(ROOT / "tb/macros"),
                          "--work", str(work / "sim"), "--simulator", args.simulator]

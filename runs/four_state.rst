@@ -1,0 +1,261 @@
+Four-state traffic check
+========================
+
+The four-state check simulates the block from an unknown start and fails when
+a control output is sampled unknown after a reset has been released. It
+replaces the reset check, which sampled an idle block for 400 edges and so
+never left the fetch hold of 1,024 edges after the reset. The check is
+``scripts/four_state_sim.py`` with the fixed testbench
+``tb/pfb_four_state_tb.sv``. The same testbench runs on the RTL (with the macro
+models and the kit's model of the clock gate cell) and on a final netlist with
+the kit's cell models, in the simulator with timing checks off.
+
+What it drives and samples
+--------------------------
+
+Both resets are held for 64 edges, then released. The first epoch runs at the
+reset values (``LATENCY`` 480). The register host reads ``ID``, writes
+``CONTROL.ENABLE``, reads all 23 readable registers (``ID``, ``CONTROL``,
+``STATUS``, the eight static registers and the twelve counters) and then keeps
+reading until the core reset, so that the reset meets an access under way.
+Decisions are offered every third edge from t0 + 20 to t0 + 520, every second
+edge up to t0 + 1400 and every fourth edge after that. Those taken before
+t0 + 544 leave before any request can rise, as error cells. The channels rotate
+and the bank walks all sixteen, so every channel transfers, the window fills
+and the fetch guard drops entries.
+
+The controller model answers the block's own transfers. ``memN_ready`` is low
+at the edges where (edge + 5N) mod 7 or (edge + 3N) mod 11 is zero, and on all
+channels for the 40 edges before the core reset. Every third transfer is never
+answered, the others come back 20 to 72 edges later, and every seventh
+answered one comes back twice. Three returns at t0 + 700 carry tags of present
+slots that were never requested, which the block drops as stale (interface,
+The check).
+
+The core reset comes at t0 + 2300 and lasts 24 edges, with requests waiting,
+returns in flight and decisions still offered. In the second epoch the host
+writes ``LATENCY`` 256, ``T_REFI`` 1200 and ``T_RFC`` 100 while the block is
+idle, so that every channel's refresh gap falls inside the run, then enables
+the block and reads every register twice, the second time after the last cell
+has left. Decisions run from t0 + 40 to t0 + 1800 and stale returns come at
+t0 + 900. ``scan_en`` and ``scan_in`` stay low.
+
+Every ``clk`` falling edge from t0 on samples ``mem0_valid`` to
+``mem3_valid``, ``mem0_refresh`` to ``mem3_refresh``, ``cell_valid`` and
+``cell_error``. Every ``reg_clk`` falling edge after the port reset samples
+``reg_ack``, and ``reg_rdata`` while ``reg_ack`` is high. Samples taken in the
+core reset after its first active edge are counted apart. A run is 7,154 edges,
+7,090 core samples, 643 register samples and two core resets.
+
+A run also fails when the traffic falls short. Each epoch needs cells before
+and after the first return, error cells and cells with data, a transfer on
+every channel, answered, unanswered and never requested returns, and 23
+register reads, and the second epoch a refresh gap on every channel. A
+time-out, a crash, a missing input or a report line that does not parse fails
+too.
+
+Results
+-------
+
+All runs are of 2026-12-20. The RTL runs took 1.3 s each and the netlist runs
+34 s each, two side by side at four simulator threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 14 46
+
+   * - Design
+     - Run
+     - Result
+     - First unknown samples
+   * - Released RTL
+     - ``make four-state-released``
+     - fails, as expected
+     - ``cell_error`` at edge t0 + 606 (609.939 ns, first epoch, fetch hold),
+       182 samples. ``reg_rdata`` at edge t0 + 1391 (1323.300 ns), reading
+       ``CNT_ERROR_CELLS``, 4 samples.
+   * - Patched RTL
+     - ``make four-state-rtl``
+     - not yet run
+     - Result of the first run on the patched RTL goes here.
+   * - A0 final netlist
+     - ``make four-state-a0``
+     - fails
+     - ``mem0_valid`` to ``mem3_valid`` at edge t0 + 1024 (989.901 ns),
+       17,807 samples. ``reg_rdata`` at edge t0 + 1479 (1403.300 ns),
+       26 samples.
+   * - B0 final netlist
+     - ``make four-state-b0``
+     - fails
+     - the same samples as A0
+
+No run showed an unknown sample of its own in the core reset. The released
+RTL is unknown in the first epoch alone, and the second epoch is clean.
+
+Released RTL
+------------
+
+The cells whose ``cell_error`` is unknown are those taken from t0 + 126, the
+first decision after the enable, to t0 + 698 that were not filled. They leave
+from t0 + 606 to t0 + 1178, and 50 of them leave after t0 + 1047, the earliest
+edge at which the first answered return (sampled at t0 + 1045) can be written.
+At t0 + 700 the first return of the run loads the return stage's chosen slot,
+and from then on every slot taken is clean. Two unknown sources reach control outputs, both masks built as
+a valid shifted by a slot number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 48 26
+
+   * - Register without reset
+     - Path to a control output
+     - First unknown sample
+   * - ``pfb_return.chosen_slot``, loaded only when a return is chosen
+     - ``fill_slot`` shifts ``fill_valid`` into ``fill_hit`` in
+       ``pfb_slots``, so every bit of ``fill_hit`` is unknown while
+       ``fill_valid`` is low. ``filled`` goes unknown for every slot not taken
+       at that edge, and reaches ``cell_error`` through ``exit_filled`` and
+       ``leave_error``, ``cell_data`` through ``data_select``, and the
+       ``CNT_ERROR_CELLS`` counter through ``ev_error_cell``. A return for such
+       a slot gets an unknown check, which makes ``CNT_RET_STALE`` unknown.
+     - ``cell_error`` at t0 + 606. ``reg_rdata`` at t0 + 1391
+       (``CNT_ERROR_CELLS``), and at t0 + 2007 (``CNT_RET_STALE``).
+   * - ``pfb_req_port.mem_tag`` (``accept_tag``), loaded with each request
+     - ``accept_tag`` shifts ``accept_ok`` into ``request_hit``, so
+       ``requested`` is unknown for every slot until all four channels have
+       loaded a request (t0 + 1024 here). A return for a present slot that was
+       never requested gets an unknown check, and ``ev_ret_stale_count`` makes
+       ``CNT_RET_STALE`` unknown until the next core reset.
+     - With ``fill_hit`` mended alone, ``reg_rdata`` at t0 + 2007 (1883.300
+       ns), reading ``CNT_RET_STALE``, from the stale returns at t0 + 700. No
+       core output.
+
+In the RTL an ``if`` with an unknown condition takes its ``else`` branch, so
+the return queue's ``entry_valid`` stays known when a check is unknown. A
+netlist would pass the unknown on, but the netlists have no shifted masks.
+
+The other masks of the same kind show nothing in the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mask
+     - Why no unknown leaves it
+   * - ``take_hit`` (``take_slot``)
+     - ``take_slot`` loads the stamp at every edge and is known from the
+       second reset edge.
+   * - ``clear_hit`` (``clear_slot``)
+     - ``exit_slot`` follows ``lookup_slot``, which is computed at every edge
+       from registers with reset, and is known from the third reset edge.
+   * - ``next_bank`` in ``pfb_return``
+     - ``next_slot`` comes from ``arrival_tag``, loaded from the port at every
+       edge, and from queue slots masked by ``stay_pick``.
+   * - ``restart_bank``, ``restart_group`` in ``pfb_bank_timers``
+     - Unknown until the channel's first load of ``mem_addr`` (t0 + 1025
+       here), but ``accept_valid`` masks them in ``bank_load`` and
+       ``group_load``.
+   * - ``insert_channel`` in ``pfb_window``
+     - ``take_data`` loads ``dec_data`` at every edge, and the testbench
+       drives it known at all times.
+
+Every other register without reset that control logic reads is either loaded
+at every edge from known values or read only under a qualifier with reset:
+``lap``, ``requested`` and ``filled`` (cleared by the take, read for present
+slots), ``horizon``, ``arrival_tag``, ``older`` and the queue entries (read
+for valid entries), ``chosen_bank`` (masked by ``write_valid``),
+``lookup_slot``, ``exit_slot`` and ``exit_filled`` (masked by
+``exit_present``), the intake's ``take_*``, ``read_row`` in the buffer,
+``held_slot`` and the ring's macro pins, the window's deadline, entry, matrix,
+``candidate`` and ``grant`` registers, the timers' reload and phase registers,
+and the register port's payload, read data and synchronizers. None of them
+showed an unknown at an output in the check.
+
+Netlists
+--------
+
+In both netlists ``memN_valid`` goes unknown at the first edge at which a
+request may rise, and no transfer happens in the whole run, so the traffic
+shortfalls follow. The reads of ``STATUS`` and of ``CNT_WINDOW_FULL`` to
+``CNT_LATE_ACCEPTS`` return unknown data. ``cell_error`` is never unknown.
+
+::
+
+    UNKNOWN mem0_valid: first at 989.901 ns, edge 1089 (epoch 1, t0 + 1024), first epoch, requests and returns; 4130 unknown samples
+    UNKNOWN reg_rdata: first at 1403.300 ns, edge 1544 (epoch 1, t0 + 1479), first epoch, requests and returns; 26 unknown samples
+    FOUR STATE FAIL: 17833 unknown samples on 5 outputs (0 of them in the core reset), 14 traffic shortfalls, 0 other problems, in 7090 core and 643 register samples
+
+We traced the unknown back through a dump of the A0 run from t0 + 1012: from
+``mem_valid`` to the window's ``grant_valid``, to ``channel_open`` of each
+channel's bank timers, to the timer counters ``rc_count``, ``rrd_l_count``,
+``rrd_s_count`` and ``faw_count``. These have a synchronous reset but are
+clocked through ``u_timer_gate``, whose enable is ``timers_active |
+accept_valid``, and ``timers_active`` is the OR of the counters. From an
+unknown start the enable is unknown, the gated clock toggles between 0 and X,
+and the kit's flip-flop model keeps X on such an edge, so the counters never
+take their reset value. ``fetch_hold`` hides them until the hold ends at t0 + 1021. The RTL
+passes because ``always_ff`` takes a change from 0 to X on its clock as a
+rising edge.
+
+In silicon the counters either start at zero or keep their clock running until
+the reset clears them, so the block itself works. The netlist check cannot
+pass until the gate also opens during the reset, as the counter gates in
+``pfb_regs`` do with ``~rst_n``. We checked that on copies of both final
+netlists with an inverter and an OR2 in front of each of the four timer gates'
+enables: both passed, with the same traffic figures as the patched RTL (394
+error cells and 243 cells with data in the first epoch).
+
+Edits that make the RTL pass
+----------------------------
+
+On a copy of the RTL, gating each decoded bit of ``fill_hit`` and
+``request_hit`` with its valid made the check pass. Each edit alone leaves the
+other source's unknown. The timer gate edit changes nothing in the RTL run and
+is what the netlists need.
+
+.. code-block:: diff
+
+    --- a/rtl/pfb_slots.sv
+    +++ b/rtl/pfb_slots.sv
+    @@ -99,12 +99,12 @@
+     
+       assign take_hit  = {511'd0, take} << take_slot;
+       assign clear_hit = {511'd0, 1'b1} << clear_slot;
+    -  assign fill_hit  = {511'd0, fill_valid} << fill_slot;
+    +  assign fill_hit  = {512{fill_valid}} & (512'd1 << fill_slot);
+     
+       always_comb begin
+         request_hit = '0;
+         for (int k = 0; k < 4; k++) begin
+    -      request_hit = request_hit | ({511'd0, accept_ok[k]} << accept_tag[k][8:0]);
+    +      request_hit = request_hit | ({512{accept_ok[k]}} & (512'd1 << accept_tag[k][8:0]));
+         end
+       end
+     
+    --- a/rtl/pfb_bank_timers.sv
+    +++ b/rtl/pfb_bank_timers.sv
+    @@ -124,7 +124,7 @@
+     
+       pfb_clock_gate u_timer_gate (
+         .clk       (clk),
+    -    .enable    (timers_active | accept_valid),
+    +    .enable    (timers_active | accept_valid | ~rst_n),
+         .scan_en   (scan_en),
+         .gated_clk (timer_clk)
+       );
+
+What was not run or checked
+---------------------------
+
+- The patched RTL through the ``rtl-eco`` rule, which does not exist yet. A
+  patched copy in ``build/rtl_eco``, given to ``make four-state-rtl`` by hand,
+  passed.
+- The timer gate edit through synthesis and layout. It was tried only as a
+  netlist edit.
+- ``make check-inputs`` as a whole. Its four-state case (the driver of
+  ``cell_valid`` cut) was run alone and failed as expected with ``UNKNOWN
+  cell_valid``.
+- A register port reset during traffic, a disable during traffic and
+  ``LATENCY`` values other than 480 and 256.
+- ``cell_desc`` and ``cell_data`` are not sampled. In the released RTL
+  ``cell_data`` is unknown with ``cell_error``.
