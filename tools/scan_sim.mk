@@ -1,5 +1,6 @@
-# Gate-level simulations of the last layout on Poppy: scan shift, reset X, and
-# the bad inputs that each of the project's checks must fail on
+# Simulations on Poppy: scan shift of the last layout, the four-state traffic
+# check of the RTL and both layouts, and the bad inputs that each of the
+# project's checks must fail on
 
 POPPY ?= poppy
 SIMULATOR_COMMAND = $(POPPY) sim -nospecify --threads 4 -f {files} --top {top}
@@ -9,7 +10,7 @@ SIM_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(SIM_DIR)/$(DESIGN)
 SIM_ARGS = --netlist $(SIM_NETLIST) --top $(DESIGN) --cells $(PLATFORM_DIR)/verilog/stdcell \
   --macros tb/macros --simulator '$(SIMULATOR_COMMAND)'
 
-.PHONY: scan-shift reset-x check-inputs
+.PHONY: scan-shift check-inputs
 
 $(SIM_DIR)/$(DESIGN).v: $(SIM_DEF)
 	@test -n "$(SIM_DEF)" || (echo "no placed or routed DEF under $(RESULTS)"; exit 1)
@@ -21,8 +22,32 @@ $(SIM_DIR)/$(DESIGN).v: $(SIM_DEF)
 scan-shift: $(SIM_NETLIST)
 	python3 scripts/scan_shift.py $(SIM_ARGS) --work $(SIM_DIR)/scan_shift
 
-reset-x: $(SIM_NETLIST)
-	python3 scripts/reset_x_sim.py $(SIM_ARGS) --work $(SIM_DIR)/reset_x
+# four-state traffic check
+# B0's variables come from eco.mk, which is read after this file, so its
+# netlist is named in the recipe alone. The released RTL is known to show
+# unknown control outputs, and its target passes only when the check fails
+# that way.
+FOUR_STATE_DIR = build/sim
+FOUR_STATE = python3 scripts/four_state_sim.py --top $(DESIGN) --cells $(PLATFORM_DIR)/verilog/stdcell \
+  --macros tb/macros --simulator '$(SIMULATOR_COMMAND)'
+
+.PHONY: four-state four-state-rtl four-state-released four-state-a0 four-state-b0 reset-x
+
+four-state: four-state-rtl four-state-released four-state-a0 four-state-b0
+
+four-state-rtl: rtl-eco
+	$(FOUR_STATE) --rtl $(RTL_ECO) --work $(FOUR_STATE_DIR)/four_state_rtl
+
+four-state-released:
+	$(FOUR_STATE) --rtl $(RTL) --expect-unknown --work $(FOUR_STATE_DIR)/four_state_released
+
+four-state-a0:
+	$(FOUR_STATE) --netlist $(RESULTS)/6_final.v --work $(FOUR_STATE_DIR)/four_state_a0
+
+four-state-b0:
+	$(FOUR_STATE) --netlist $(B0_RESULTS)/6_final.v --work $(FOUR_STATE_DIR)/four_state_b0
+
+reset-x: four-state-a0 four-state-b0
 
 check-inputs: $(SIM_NETLIST)
 	python3 tests/checks/run_checks.py --netlist $(SIM_NETLIST) --def $(SIM_DEF) \
