@@ -335,14 +335,40 @@ Views
      - the routed block with its macros
    * - LEF
      - an abstract of the outline, pins and blockages
-   * - Liberty
-     - the block's timing at SS, TT and FF
+   * - Liberty, functional
+     - the block's timing at SS, TT and FF (``pfb_ss.lib``, ``pfb_tt.lib``,
+       ``pfb_ff.lib``), written from the revision's functional SDC
+   * - Liberty, scan shift
+     - the same in scan shift (``pfb_shift_ss.lib``, ``pfb_shift_tt.lib``,
+       ``pfb_shift_ff.lib``), written from the revision's scan shift SDC with
+       ``scan_en`` left free
    * - Netlist
      - the routed Verilog netlist
    * - SPEF
      - the extracted parasitics, one file per corner
    * - SDC
      - the block's constraints, one file per mode (functional and scan shift)
+
+The top times scan shift with the scan shift models, and the functional mode
+with the functional ones. Both sets are written without the SDC's driving
+cells, so the top puts its own drivers on the ports. The models leave out the
+clock uncertainty, and their delay arcs leave out the derate, so the top
+applies both in its own SDC.
+
+The scan shift SDC holds ``scan_en`` at 1, which would leave it out of a
+model. The scan shift models are therefore written from a model SDC of each
+revision (``pfb_shift_model.sdc`` and ``pfb_b0_shift_model.sdc``). It reads
+the scan shift SDC, frees ``scan_en``, gives it the same input delays against
+``reg_clk`` as against ``clk``, and declares the paths that it launches on one
+clock false at the other clock's flip-flops. Besides the ``scan_in`` and
+``scan_out`` arcs, the models then carry the setup and hold of ``scan_en``
+against both ``clk`` and ``reg_clk`` at the 10 ns shift clocks, which the top
+needs to time the change between shift and capture. The top should time
+``scan_en`` against each clock in the same way, and not as a crossing between
+them. The hold of ``scan_en`` against ``reg_clk`` is negative, because
+``scan_en`` reaches those flip-flops through a deeper buffer tree than the
+clock does. The SDC view stays the scan shift SDC itself, and the functional
+models have no arc on ``scan_en``, since the functional SDC holds it at 0.
 
 The macros have a typical-only timing view, so every figure that rests on them
 is an estimate.

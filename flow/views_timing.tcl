@@ -1,4 +1,4 @@
-# Liberty model of the routed block at one corner, in the functional mode
+# Liberty model of the routed block at one corner and in one mode
 foreach library $::env(VIEWS_LIBERTY) {
     read_liberty $library
 }
