@@ -13,6 +13,7 @@ VIEWS_A0_DEF ?= $(FINAL)/$(DESIGN).def
 VIEWS_A0_GDS ?= $(FINAL)/$(DESIGN).gds
 VIEWS_A0_SDC_func ?= $(SDC)
 VIEWS_A0_SDC_shift ?= $(SHIFT_SDC)
+VIEWS_A0_SDC_shift_model ?= constraints/$(DESIGN)_shift_model.sdc
 
 VIEWS_B0_BUILD ?= build/$(DESIGN)_b0
 VIEWS_B0_DB ?= $(VIEWS_B0_BUILD)/results/asap7/$(DESIGN)/base/6_final.odb
@@ -20,6 +21,7 @@ VIEWS_B0_DEF ?= $(VIEWS_B0_BUILD)/final/$(DESIGN).def
 VIEWS_B0_GDS ?= $(VIEWS_B0_BUILD)/final/$(DESIGN).gds
 VIEWS_B0_SDC_func ?= constraints/$(DESIGN)_b0_func.sdc
 VIEWS_B0_SDC_shift ?= constraints/$(DESIGN)_b0_shift.sdc
+VIEWS_B0_SDC_shift_model ?= constraints/$(DESIGN)_b0_shift_model.sdc
 
 # Liberty of one corner: every Vt flavour, then the SRAMs' typical view
 views_liberty = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
@@ -42,7 +44,7 @@ define views_session
 endef
 
 # The timing models read the SDC without its set_driving_cell lines.
-$(VIEWS)/sdc/%.sdc: constraints/%.sdc
+$(VIEWS)/sdc/%.sdc: constraints/%.sdc tools/views.mk
 	mkdir -p $(@D)
 	grep -v -E '^[[:space:]]*set_driving_cell' $< > $@
 	! grep -n set_driving_cell $@
@@ -53,12 +55,14 @@ VIEWS_$(2)_DIR = $(VIEWS)/$(1)
 VIEWS_$(2)_LOGS = $(VIEWS)/logs/$(1)
 VIEWS_$(2)_LAYOUT_FILES = $$(VIEWS_$(2)_DB) $$(VIEWS_$(2)_DEF) $$(VIEWS_$(2)_GDS)
 VIEWS_$(2)_SPEF = $$(foreach corner,$(VIEWS_CORNERS),$$(VIEWS_$(2)_DIR)/$(DESIGN)_$$(call views_lower,$$(corner)).spef)
+VIEWS_$(2)_MODELS_func = $$(foreach corner,$(VIEWS_CORNERS),$$(VIEWS_$(2)_DIR)/$(DESIGN)_$$(call views_lower,$$(corner)).lib)
+VIEWS_$(2)_MODELS_shift = $$(foreach corner,$(VIEWS_CORNERS),$$(VIEWS_$(2)_DIR)/$(DESIGN)_shift_$$(call views_lower,$$(corner)).lib)
+VIEWS_$(2)_COMPARE = $$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/compare/$(1)/shift_$$(call views_lower,$$(corner)).txt)
 
 $$(VIEWS_$(2)_DB): $$(VIEWS_$(2)_DEF) ;
 
 views-$(1): $$(VIEWS_$(2)_DIR)/$(DESIGN).gds $$(VIEWS_$(2)_DIR)/$(DESIGN).lef $$(VIEWS_$(2)_DIR)/$(DESIGN).v \
-  $$(VIEWS_$(2)_SPEF) \
-  $$(foreach corner,$(VIEWS_CORNERS),$$(VIEWS_$(2)_DIR)/$(DESIGN)_$$(call views_lower,$$(corner)).lib) \
+  $$(VIEWS_$(2)_SPEF) $$(VIEWS_$(2)_MODELS_func) $$(VIEWS_$(2)_MODELS_shift) \
   $$(foreach mode,$(VIEWS_MODES),$$(VIEWS_$(2)_DIR)/$(DESIGN)_$$(mode).sdc)
 
 $$(VIEWS_$(2)_DIR)/$(DESIGN).gds: $$(VIEWS_$(2)_LAYOUT_FILES)
@@ -80,11 +84,34 @@ $$(VIEWS_$(2)_SPEF) &: $$(VIEWS_$(2)_LAYOUT_FILES) flow/views_spef.tcl
 
 # Each corner's model is written in a session of its own. With the slow
 # corner loaded beside it, the fast model took the slow minimum period.
-$$(VIEWS_$(2)_DIR)/$(DESIGN)_%.lib: $$(VIEWS_$(2)_DIR)/$(DESIGN)_%.spef $$(VIEWS_$(2)_LAYOUT_FILES) \
-  flow/views_timing.tcl tools/views.mk $$(addprefix $(VIEWS)/sdc/,$$(notdir $$(wildcard constraints/*.sdc)))
+# The rules are static, because pfb_%.lib would also match the shift models.
+$$(VIEWS_$(2)_MODELS_func): $$(VIEWS_$(2)_DIR)/$(DESIGN)_%.lib: $$(VIEWS_$(2)_DIR)/$(DESIGN)_%.spef \
+  $$(VIEWS_$(2)_LAYOUT_FILES) flow/views_timing.tcl tools/views.mk \
+  $$(addprefix $(VIEWS)/sdc/,$$(notdir $$(wildcard constraints/*.sdc)))
 	$$(call views_session,flow/views_timing.tcl,$$(VIEWS_$(2)_LOGS)/timing_$$*.log,VIEWS_DB=$$(VIEWS_$(2)_DB) \
 	  VIEWS_SPEF=$$< VIEWS_SDC=$(VIEWS)/sdc/$$(notdir $$(VIEWS_$(2)_SDC_func)) \
 	  VIEWS_LIBERTY="$$(call views_liberty,$$(call views_upper,$$*))" VIEWS_LIBRARY=$(DESIGN)_$$* VIEWS_OUT=$$@.new)
+	mv $$@.new $$@
+
+# The shift models and their comparison read the model SDC, which leaves
+# scan_en free. The SDC view for the top stays the shift SDC itself.
+$$(VIEWS_$(2)_MODELS_shift): $$(VIEWS_$(2)_DIR)/$(DESIGN)_shift_%.lib: $$(VIEWS_$(2)_DIR)/$(DESIGN)_%.spef \
+  $$(VIEWS_$(2)_LAYOUT_FILES) flow/views_timing.tcl tools/views.mk \
+  $$(addprefix $(VIEWS)/sdc/,$$(notdir $$(wildcard constraints/*.sdc)))
+	$$(call views_session,flow/views_timing.tcl,$$(VIEWS_$(2)_LOGS)/timing_shift_$$*.log,VIEWS_DB=$$(VIEWS_$(2)_DB) \
+	  VIEWS_SPEF=$$< VIEWS_SDC=$(VIEWS)/sdc/$$(notdir $$(VIEWS_$(2)_SDC_shift_model)) \
+	  VIEWS_LIBERTY="$$(call views_liberty,$$(call views_upper,$$*))" VIEWS_LIBRARY=$(DESIGN)_shift_$$* VIEWS_OUT=$$@.new)
+	mv $$@.new $$@
+
+# Scan arcs of each shift model against the block timed with the same SDC
+views-compare-$(1): $$(VIEWS_$(2)_COMPARE)
+
+$$(VIEWS_$(2)_COMPARE): $(VIEWS)/compare/$(1)/shift_%.txt: $$(VIEWS_$(2)_DIR)/$(DESIGN)_shift_%.lib \
+  $$(VIEWS_$(2)_DIR)/$(DESIGN)_%.spef flow/views_compare.tcl
+	mkdir -p $$(@D)
+	$$(call views_session,flow/views_compare.tcl,$$(VIEWS_$(2)_LOGS)/compare_shift_$$*.log,VIEWS_DB=$$(VIEWS_$(2)_DB) \
+	  VIEWS_SPEF=$$(word 2,$$^) VIEWS_SDC=$(VIEWS)/sdc/$$(notdir $$(VIEWS_$(2)_SDC_shift_model)) \
+	  VIEWS_LIBERTY="$$(call views_liberty,$$(call views_upper,$$*))" VIEWS_MODEL=$$< VIEWS_OUT=$$@.new)
 	mv $$@.new $$@
 
 $$(VIEWS_$(2)_DIR)/$(DESIGN)_%.sdc: $$(firstword $$(VIEWS_$(2)_SPEF)) $$(VIEWS_$(2)_LAYOUT_FILES) \
@@ -98,5 +125,21 @@ endef
 $(eval $(call views_revision,a0,A0))
 $(eval $(call views_revision,b0,B0))
 
-.PHONY: views views-a0 views-b0
-views: views-a0 views-b0
+.PHONY: views views-a0 views-b0 views-compare views-compare-a0 views-compare-b0 views-rtl views-equiv
+views: views-a0 views-b0 views-compare views-rtl views-equiv
+views-compare: views-compare-a0 views-compare-b0
+
+# The patched RTL for the chip team's simulations, and beside each netlist
+# the equivalence run that proved the two equal
+views-rtl: $(RTL_ECO)
+	rm -rf $(VIEWS)/rtl
+	mkdir -p $(VIEWS)/rtl
+	cp $(RTL_ECO) $(VIEWS)/rtl/
+
+views-equiv: equiv equiv-b0
+	mkdir -p $(VIEWS)/a0 $(VIEWS)/b0
+	for revision in a0:$(realpath $(BUILD))/equiv b0:$(realpath $(B0_BUILD))/equiv; do \
+	  folder=$${revision#*:}; \
+	  { cat $$folder/netlist.txt; grep -E "Verdict" $$folder/equiv.log; } > $(VIEWS)/$${revision%%:*}/equiv.txt; \
+	  grep -q "Verdict: EQUIVALENT" $(VIEWS)/$${revision%%:*}/equiv.txt; \
+	done
