@@ -36,6 +36,7 @@ B0_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # As in the Makefile, a stamp holds a hash of the inputs and changes only with
 # their content. The A0 layout counts by content too.
 B0_EXTRACT_INPUTS := eco/extract.tcl
+B0_FOUR_STATE_INPUTS := eco/four_state.tcl tools/eco.mk
 B0_ROUND_INPUTS := eco/b0_round.tcl $(B0_SDC) $(SDC) $(SHIFT_SDC) tools/eco.mk
 B0_SETTINGS = $(THREADS) $(B0_HOLD_MARGIN) $(B0_SLEW_MARGIN) $(B0_HOLD_ITERATIONS) $(B0_TOUCH_SHARE) \
   $(B0_HOLD_OPTIONS) $(B0_OPT_CONFIG)
@@ -48,6 +49,11 @@ $(B0_STAMPS)/extract.sha: FORCE
 $(B0_STAMPS)/round.sha: FORCE
 	@mkdir -p $(@D)
 	@{ echo "$(B0_SETTINGS)"; sha256sum $(B0_ROUND_INPUTS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(B0_STAMPS)/four_state.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(THREADS)"; sha256sum $(B0_FOUR_STATE_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(B0_STAMPS)/start.sha: $(B0_START)/final/$(DESIGN).def FORCE
@@ -64,12 +70,22 @@ $(B0_LIBERTY)/done: $(B0_STAMPS)/round.sha
 	done
 	touch $@
 
+# functional ECO
+# The core reset opens the bank timers' clock gates, for four-state
+# simulations of the netlist. The rounds start from its result.
+$(B0_WORK)/four_state.odb: $(B0_STAMPS)/start.sha $(B0_STAMPS)/four_state.sha
+	mkdir -p $(@D)
+	env ECO_THREADS=$(THREADS) ECO_START=$(B0_START_RESULTS)/6_final.odb ECO_OUT=$(B0_WORK)/four_state \
+	  ECO_FILL_CELLS="$(B0_FILL_CELLS)" $(LAYPNR) -no_init -no_splash -exit eco/four_state.tcl \
+	  > $(B0_WORK)/four_state.log 2>&1 || (tail -20 $(B0_WORK)/four_state.log; exit 1)
+	grep -E "FLW-081[378]" $(B0_WORK)/four_state.log
+
 # parasitics
 B0_EXTRACT = env PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit eco/extract.tcl
 
-$(B0_WORK)/start.spef: $(B0_STAMPS)/start.sha $(B0_STAMPS)/extract.sha
+$(B0_WORK)/start.spef: $(B0_WORK)/four_state.odb $(B0_STAMPS)/extract.sha
 	mkdir -p $(@D)
-	ECO_DEF=$(B0_START)/final/$(DESIGN).def ECO_SPEF=$@ $(B0_EXTRACT) > $(B0_WORK)/start_extract.log 2>&1 \
+	ECO_DEF=$(B0_WORK)/four_state.def ECO_SPEF=$@ $(B0_EXTRACT) > $(B0_WORK)/start_extract.log 2>&1 \
 	  || (tail -5 $(B0_WORK)/start_extract.log; exit 1)
 
 # A round that changed nothing keeps the parasitics that it read.
@@ -90,7 +106,7 @@ B0_ROUND = env -u SCAN_EN_FREE PLATFORM_DIR=$(PLATFORM_DIR) ECO_THREADS=$(THREAD
 
 $(B0_WORK)/round1.odb: $(B0_WORK)/start.spef $(B0_STAMPS)/round.sha $(B0_LIBERTY)/done
 	cp $(B0_WORK)/start.spef $(B0_WORK)/round1_start.spef
-	ECO_ROUND=1 ECO_START=$(B0_START_RESULTS)/6_final.odb ECO_SPEF=$(B0_WORK)/round1_start.spef \
+	ECO_ROUND=1 ECO_START=$(B0_WORK)/four_state.odb ECO_SPEF=$(B0_WORK)/round1_start.spef \
 	  ECO_PREVIOUS= ECO_REPORT_ONLY=0 ECO_OUT=$(B0_WORK)/round1 $(B0_ROUND) > $(B0_WORK)/round1.log 2>&1 \
 	  || (tail -20 $(B0_WORK)/round1.log; exit 1)
 	cat $(B0_WORK)/round1.txt
