@@ -4,16 +4,17 @@ SIGNOFF_CONFIG := signoff/pfb.toml
 B0_SIGNOFF_CONFIG := signoff/pfb_b0.toml
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-layout ci-early check-floorplan check-flow check-targets check-b0 signoff release
+.PHONY: ci ci-function ci-layout ci-early check-floorplan check-flow check-targets check-b0 signoff release power-table
 
-# RTL, testbench and the reference model
-ci-function:
+# RTL, testbench and the reference model. The sign-off command reads the
+# patched RTL that design.json names.
+ci-function: rtl-eco
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci-function
 	python3 -m pytest -q tests
 
-# the full-size flow, then its checks side by side
-ci-layout: final
-	$(MAKE) --no-print-directory -j 4 ci-early check-floorplan check-flow equiv scan-shift reset-x
+# the full-size flow and the B0 ECO, then their checks side by side
+ci-layout: final b0
+	$(MAKE) --no-print-directory -j 4 ci-early check-floorplan check-flow equiv scan-shift four-state
 
 ci-early: final
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/ci-early
@@ -44,10 +45,20 @@ check-b0: b0
 # item fails.
 SIGNOFF_FLAGS ?=
 
-signoff: final b0
+signoff: final b0 rtl-eco
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	signoff run $(B0_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory scan-shift reset-x check-targets check-b0
+	$(MAKE) --no-print-directory scan-shift four-state equiv check-targets check-b0 power-table
+
+# The block's power by cell group, from the power runs of the last sign-off
+POWER_RUN ?= the last make signoff
+POWER_TABLE ?= build/signoff/power.rst
+
+power-table:
+	python3 scripts/power_table.py --run '$(POWER_RUN)' \
+	  --revision A0 build/signoff/$(DESIGN)/power/instances.tsv $(RESULTS)/6_final.v signoff/pfb.limits.toml \
+	  --revision B0 build/signoff/$(DESIGN)_b0/power/instances.tsv $(B0_RESULTS)/6_final.v signoff/pfb_b0.limits.toml \
+	  --output $(POWER_TABLE)
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release

@@ -1,22 +1,22 @@
 {
   "top": "pfb",
   "files": [
-    "rtl/pfb_sync.sv",
-    "rtl/pfb_clock_gate.sv",
-    "rtl/pfb_sram_64x256.sv",
-    "rtl/pfb_sram_256x64.sv",
-    "rtl/pfb_intake.sv",
-    "rtl/pfb_ring.sv",
-    "rtl/pfb_slots.sv",
-    "rtl/pfb_window.sv",
-    "rtl/pfb_bank_timers.sv",
-    "rtl/pfb_req_port.sv",
-    "rtl/pfb_return.sv",
-    "rtl/pfb_buffer.sv",
-    "rtl/pfb_exit.sv",
-    "rtl/pfb_reg_cdc.sv",
-    "rtl/pfb_regs.sv",
-    "rtl/pfb.sv"
+    "build/rtl_eco/pfb_sync.sv",
+    "build/rtl_eco/pfb_clock_gate.sv",
+    "build/rtl_eco/pfb_sram_64x256.sv",
+    "build/rtl_eco/pfb_sram_256x64.sv",
+    "build/rtl_eco/pfb_intake.sv",
+    "build/rtl_eco/pfb_ring.sv",
+    "build/rtl_eco/pfb_slots.sv",
+    "build/rtl_eco/pfb_window.sv",
+    "build/rtl_eco/pfb_bank_timers.sv",
+    "build/rtl_eco/pfb_req_port.sv",
+    "build/rtl_eco/pfb_return.sv",
+    "build/rtl_eco/pfb_buffer.sv",
+    "build/rtl_eco/pfb_exit.sv",
+    "build/rtl_eco/pfb_reg_cdc.sv",
+    "build/rtl_eco/pfb_regs.sv",
+    "build/rtl_eco/pfb.sv"
   ],
   "inc": [],
   "clocks": [
