@@ -31,7 +31,7 @@ FOUR_STATE_DIR = build/sim
 FOUR_STATE = python3 scripts/four_state_sim.py --top $(DESIGN) --cells $(PLATFORM_DIR)/verilog/stdcell \
   --macros tb/macros --simulator '$(SIMULATOR_COMMAND)'
 
-.PHONY: four-state four-state-rtl four-state-released four-state-a0 four-state-b0 reset-x
+.PHONY: four-state four-state-rtl four-state-released four-state-a0 four-state-b0
 
 four-state: four-state-rtl four-state-released four-state-a0 four-state-b0
 
@@ -41,13 +41,14 @@ four-state-rtl: rtl-eco
 four-state-released:
 	$(FOUR_STATE) --rtl $(RTL) --expect-unknown --work $(FOUR_STATE_DIR)/four_state_released
 
+# A0 stays as it was built, and its bank timers' clock gates keep their
+# enables unknown from an unknown start, so its target, too, passes only when
+# the check fails that way. B0's ECO mends them.
 four-state-a0:
-	$(FOUR_STATE) --netlist $(RESULTS)/6_final.v --work $(FOUR_STATE_DIR)/four_state_a0
+	$(FOUR_STATE) --netlist $(RESULTS)/6_final.v --expect-unknown --work $(FOUR_STATE_DIR)/four_state_a0
 
 four-state-b0:
 	$(FOUR_STATE) --netlist $(B0_RESULTS)/6_final.v --work $(FOUR_STATE_DIR)/four_state_b0
-
-reset-x: four-state-a0 four-state-b0
 
 check-inputs: $(SIM_NETLIST)
 	python3 tests/checks/run_checks.py --netlist $(SIM_NETLIST) --def $(SIM_DEF) \
