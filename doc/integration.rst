@@ -320,6 +320,30 @@ inverts the pattern at each of them. In the RTL ``scan_out`` is tied low and
 ``scan_in`` is unread, so a simulation of the top against the RTL sees no
 chain.
 
+RTL for simulation
+------------------
+
+Simulate the block with the patched RTL that ``make views`` puts into
+``build/views/rtl``, not with ``rtl/``. The patch (``eco/four_state.patch``)
+builds the slot table's one-hot masks as a decoded slot ANDed with its valid,
+in place of the valid shifted by the slot number. In ``rtl/``, a slot number
+that no reset sets is still unknown after reset (the return stage's chosen
+slot before the first buffer write, a channel's tag before its first
+request), and the shift by it makes every bit of its mask unknown, so a
+four-state simulation sees ``cell_error`` and the error-cell and stale-return
+counters go unknown in the first few hundred cycles. The patched RTL is the
+same logic in two states: synthesis and both layouts read ``rtl/``, and the
+patched RTL is proved equal to A0's final netlist by the equivalence check and
+to A0's and B0's by the sign-off command's RTL check. The four-state check
+(``make four-state``) runs it with traffic and two resets, and samples every
+control output in every cycle.
+
+For gate-level simulation, use B0's netlist. A0's netlist keeps the bank
+timers' counters unknown from an unknown start, because they reset through a
+clock gate whose enable is their own OR, and its ``memN_valid`` goes unknown
+when the fetch hold ends, 1,024 cycles after reset. B0's reset ECO opens
+those gates during the core reset, and its netlist passes the same check.
+
 Views
 -----
 
@@ -348,6 +372,12 @@ Views
      - the extracted parasitics, one file per corner
    * - SDC
      - the block's constraints, one file per mode (functional and scan shift)
+   * - RTL
+     - the patched RTL, in ``build/views/rtl`` (see RTL for simulation)
+   * - Equivalence
+     - ``equiv.txt`` beside each netlist: the equivalence check's verdict for
+       A0, and for B0 the sign-off command's RTL check of the last
+       ``make signoff``
 
 The top times scan shift with the scan shift models, and the functional mode
 with the functional ones. Both sets are written without the SDC's driving
@@ -378,8 +408,10 @@ A0 and B0
 
 B0 is an ECO script on the routed A0 database. It keeps the RTL, the macros,
 the outline, the pins and their order and the clock tree as they are, so a top
-floorplan made for A0 takes B0 unchanged. Its GDS, netlist, parasitics and
-Liberty differ, and the top must be timed again with them.
+floorplan made for A0 takes B0 unchanged. Besides repairing hold and
+transitions, it lets the core reset open the bank timers' clock gates, which
+changes no register's next state. Its GDS, netlist, parasitics and Liberty
+differ, and the top must be timed again with them.
 
 .. list-table::
    :header-rows: 1
@@ -403,6 +435,10 @@ Liberty differ, and the top must be timed again with them.
      -
      - at most 3% of A0's, with setup, the SLVT share and the hold buffer area
        still within their limits
+   * - Bank timers' clock gates
+     - enable is the counters' OR and ``accept_valid``
+     - the core reset also opens them (a NAND with ``rst_n`` drives each
+       enable), so the netlist resets in four-state simulation
 
 The B0 dry run's count of instances to touch, and the state of B0, are
 recorded in the README and the run records.

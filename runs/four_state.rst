@@ -57,8 +57,9 @@ too.
 Results
 -------
 
-All runs are of 2026-12-20. The RTL runs took 1.3 s each and the netlist runs
-34 s each, two side by side at four simulator threads.
+The runs below are of 2026-12-20 and 2026-12-21, on the A0 and B0 layouts of
+run c5 and on B0 after its reset ECO. The RTL runs took 1.3 s each and the
+netlist runs 34 s each, two side by side at four simulator threads.
 
 .. list-table::
    :header-rows: 1
@@ -74,20 +75,24 @@ All runs are of 2026-12-20. The RTL runs took 1.3 s each and the netlist runs
      - ``cell_error`` at edge t0 + 606 (609.939 ns, first epoch, fetch hold),
        182 samples. ``reg_rdata`` at edge t0 + 1391 (1323.300 ns), reading
        ``CNT_ERROR_CELLS``, 4 samples.
-   * - Patched RTL
+   * - Patched RTL (``build/rtl_eco``)
      - ``make four-state-rtl``
-     - not yet run
-     - Result of the first run on the patched RTL goes here.
+     - passes
+     - none: 7,090 core and 643 register samples, two resets
    * - A0 final netlist
      - ``make four-state-a0``
-     - fails
+     - fails (a listed miss, so the target expects it)
      - ``mem0_valid`` to ``mem3_valid`` at edge t0 + 1024 (989.901 ns),
        17,807 samples. ``reg_rdata`` at edge t0 + 1479 (1403.300 ns),
        26 samples.
-   * - B0 final netlist
+   * - B0 final netlist of run c5
      - ``make four-state-b0``
-     - fails
+     - failed
      - the same samples as A0
+   * - B0 final netlist after the reset ECO
+     - ``make four-state-b0``
+     - passes
+     - none, with the same traffic figures as the patched RTL
 
 No run showed an unknown sample of its own in the core reset. The released
 RTL is unknown in the first epoch alone, and the second epoch is clean.
@@ -200,18 +205,45 @@ rising edge.
 In silicon the counters either start at zero or keep their clock running until
 the reset clears them, so the block itself works. The netlist check cannot
 pass until the gate also opens during the reset, as the counter gates in
-``pfb_regs`` do with ``~rst_n``. We checked that on copies of both final
+``pfb_regs`` do with ``~rst_n``. We first checked that on copies of both final
 netlists with an inverter and an OR2 in front of each of the four timer gates'
 enables: both passed, with the same traffic figures as the patched RTL (394
 error cells and 243 cells with data in the first epoch).
 
-Edits that make the RTL pass
-----------------------------
+Fixes
+-----
 
-On a copy of the RTL, gating each decoded bit of ``fill_hit`` and
-``request_hit`` with its valid made the check pass. Each edit alone leaves the
-other source's unknown. The timer gate edit changes nothing in the RTL run and
-is what the netlists need.
+The RTL fix is the patch ``eco/four_state.patch``, which ``make rtl-eco``
+applies to a copy of ``rtl/`` in ``build/rtl_eco``. In ``pfb_slots`` each
+one-hot mask becomes the decoded slot ANDed with its valid (``take_hit``,
+``fill_hit`` and ``request_hit``), and ``clear_hit`` the decoded slot. In
+two-state logic that is the same function, so synthesis and both layouts keep
+reading ``rtl/``. Gating ``fill_hit`` and ``request_hit`` is what the check
+needs, and each alone leaves the other source's unknown. ``take_hit`` and
+``clear_hit`` are written the same way for a uniform table, although their slot
+numbers are known from the reset on.
+
+The timer gates can only be fixed in the netlist, because the RTL takes the
+gated clock's change from 0 to X as an edge. The fix is an ECO on B0's routed
+database (``eco/four_state.tcl``, run before the hold and transition rounds
+of ``make b0``). The gate that drives each of the four enables, an inverter in
+three channels and a NAND2 in channel 0, becomes a NAND2 or NAND3 with a
+``rst_n`` net as its last input, so the enable becomes ``enable | !rst_n``.
+The script takes the net of ``rst_n``'s own polarity whose driver is nearest,
+places the new gate by the old one's site and reroutes the 13 nets that
+changed. The next state of every counter is the same, since the gate only
+ever closes with all the counters at zero. The rounds then found no hold or
+transition miss that the ECO had caused, and repaired the same 5 added and 6
+resized instances as before. B0 now has 19 of A0's 110,535 instances added,
+resized or removed (9 added, 6 resized, 4 removed), 0.02% against 3%. The new
+path from ``rst_n`` to the gates' enables is the worst setup path at SS in
+the functional mode, +8.1 ps (+43.0 ps before): ``rst_n`` arrives at 764 ps,
+14 levels of the repaired reset tree take it to 1,034 ps, and the gate's
+latch is clocked early in the tree.
+
+The RTL was left without the timer gate change. Written into the patched RTL
+(``enable | !rst_n``), it made eqcheck's proof against A0's netlist end with
+no answer, while the patch without it is proved equal to A0 in 31 s.
 
 .. code-block:: diff
 
@@ -232,26 +264,30 @@ is what the netlists need.
          end
        end
      
-    --- a/rtl/pfb_bank_timers.sv
-    +++ b/rtl/pfb_bank_timers.sv
-    @@ -124,7 +124,7 @@
-     
-       pfb_clock_gate u_timer_gate (
-         .clk       (clk),
-    -    .enable    (timers_active | accept_valid),
-    +    .enable    (timers_active | accept_valid | ~rst_n),
-         .scan_en   (scan_en),
-         .gated_clk (timer_clk)
-       );
+
+Equivalence
+-----------
+
+eqcheck proves the patched RTL equal to A0's final netlist, with ``scan_en``
+held at 0 and the scan outputs taken off (``make equiv``, 31 s). On B0's
+netlist after the reset ECO it ends with no answer: "INCONCLUSIVE, no relation
+between the registers was found", after 8 minutes with the project's job and
+after about 15 minutes each with the reset named (``reset_cycles`` 4) and with
+``unset_registers: chosen_after_reset`` as well, against the patched RTL with
+and without the timer gate change. ``make equiv-b0`` therefore fails, and it
+stays out of CI and ``make signoff`` as a listed miss. The sign-off command's
+checks stand in for it: on the ECO's netlist its ``rtl`` check proved all 771
+outputs and 20,710 registers' next states equal to the patched RTL, its
+``equiv`` check proved the netlist equal to the synthesized one, and its
+``frozen`` check passed with the 624 counter registers excepted from the
+frozen logic. The A0 sign-off's ``rtl`` check passes on the patched RTL too.
 
 What was not run or checked
 ---------------------------
 
-- The patched RTL through the ``rtl-eco`` rule, which does not exist yet. A
-  patched copy in ``build/rtl_eco``, given to ``make four-state-rtl`` by hand,
-  passed.
-- The timer gate edit through synthesis and layout. It was tried only as a
-  netlist edit.
+- eqcheck on B0's netlist, as above.
+- A timing-driven choice of the ``rst_n`` net for the reset ECO. The nearest
+  net left +8.1 ps, and no other was tried.
 - ``make check-inputs`` as a whole. Its four-state case (the driver of
   ``cell_valid`` cut) was run alone and failed as expected with ``UNKNOWN
   cell_valid``.
