@@ -20,7 +20,7 @@ pfb_b0,bench_cycles,20494
 pfb_b0,bench_cycles_per_fetch,2.219
 pfb_b0,bench_peak_cells_per_cycle,1
 pfb_b0,bench_spread_cycles_per_fetch,1.686
-pfb_b0,cell_area_um2,16318.3
+pfb_b0,cell_area_um2,16318.5
 pfb_b0,core_area_um2,65318.4
 pfb_b0,die_area_um2,67576.6
 pfb_b0,excepted_endpoints,556
@@ -28,8 +28,8 @@ pfb_b0,exceptions,10
 pfb_b0,hold_slack_ns,0.003015
 pfb_b0,max_delays_ns,0.909
 pfb_b0,period_ns,0.909
-pfb_b0,power_mw,149.382
-pfb_b0,setup_slack_ns,0.043009
+pfb_b0,power_mw,149.387
+pfb_b0,setup_slack_ns,0.0095
 pfb_b0,synth_cells,75011
 pfb_b0,timed_endpoints,93324
-pfb_b0,wire_length_um,1.09022e+06
+pfb_b0,wire_length_um,1.09023e+06
