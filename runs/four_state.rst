@@ -237,7 +237,8 @@ transition miss that the ECO had caused, and repaired the same 5 added and 6
 resized instances as before. B0 now has 19 of A0's 110,535 instances added,
 resized or removed (9 added, 6 resized, 4 removed), 0.02% against 3%. The new
 path from ``rst_n`` to the gates' enables is the worst setup path at SS in
-the functional mode, +8.1 ps (+43.0 ps before): ``rst_n`` arrives at 764 ps,
+the functional mode, +8.1 ps in the ECO's own report and +9.5 ps in sign-off
+(+43.0 ps before): ``rst_n`` arrives at 764 ps,
 14 levels of the repaired reset tree take it to 1,034 ps, and the gate's
 latch is clocked early in the tree.
 
@@ -287,7 +288,11 @@ What was not run or checked
 
 - eqcheck on B0's netlist, as above.
 - A timing-driven choice of the ``rst_n`` net for the reset ECO. The nearest
-  net left +8.1 ps, and no other was tried.
+  net was taken in each channel. In the whole sign-off of the ECO's layout,
+  channel 2's gate is the worst setup path at SS (+9.5 ps), while channel 1's
+  is +43.3 ps, so a shallower net of the reset tree for channel 2 would likely
+  give back most of the 43.0 ps that B0 had. It was not tried, since it needs
+  another B0 build and sign-off.
 - ``make check-inputs`` as a whole. Its four-state case (the driver of
   ``cell_valid`` cut) was run alone and failed as expected with ``UNKNOWN
   cell_valid``.
