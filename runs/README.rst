@@ -133,6 +133,17 @@ decided.
      - as c4
      - 0
      - 65.7%
+   * - 1.0.1 sign-off
+     - 80
+     - ``make signoff`` from a clean clone on the patched RTL: A0 (c5), B0
+       with the reset ECO, sign-off of both
+     - 110,517
+     - +43.0 A0, +9.5 B0 (sign-off)
+     - 0
+     - 20.7 / 8.0 A0, 15.7 / 3.0 B0 (sign-off)
+     - as c4
+     - 0
+     - 65.7%
 
 The routed picture ``pfb_final.png`` is made by ``flow/picture.tcl`` from the
 final DEF of c5 in the sign-off run (``make`` writes it to
@@ -163,3 +174,8 @@ Records
 - :doc:`buffers` the buffers and inverters by source
 - :doc:`power` the block's power by cell group, and what the sign-off power
   figure counts
+- :doc:`four_state` the four-state traffic check, the unknown sources it
+  found, the RTL ECO and B0's reset ECO
+- :doc:`views` the scan shift timing models and their comparison with the
+  block's own timing
+- :doc:`signoff-1.0.1` ``make signoff`` of release 1.0.1 from a clean clone
