@@ -243,7 +243,7 @@ the functional mode, +8.1 ps in the ECO's own report and +9.5 ps in sign-off
 latch is clocked early in the tree.
 
 The RTL was left without the timer gate change. Written into the patched RTL
-(``enable | !rst_n``), it made eqcheck's proof against A0's netlist end with
+(``enable | !rst_n``), it made the equivalence checker's proof against A0's netlist end with
 no answer, while the patch without it is proved equal to A0 in 31 s.
 
 .. code-block:: diff
@@ -269,7 +269,7 @@ no answer, while the patch without it is proved equal to A0 in 31 s.
 Equivalence
 -----------
 
-eqcheck proves the patched RTL equal to A0's final netlist, with ``scan_en``
+The equivalence checker proves the patched RTL equal to A0's final netlist, with ``scan_en``
 held at 0 and the scan outputs taken off (``make equiv``, 31 s). On B0's
 netlist after the reset ECO it ends with no answer: "INCONCLUSIVE, no relation
 between the registers was found", after 8 minutes with the project's job and
@@ -286,7 +286,7 @@ frozen logic. The A0 sign-off's ``rtl`` check passes on the patched RTL too.
 What was not run or checked
 ---------------------------
 
-- eqcheck on B0's netlist, as above.
+- The equivalence checker on B0's netlist, as above.
 - A timing-driven choice of the ``rst_n`` net for the reset ECO. The nearest
   net was taken in each channel. In the whole sign-off of the ECO's layout,
   channel 2's gate is the worst setup path at SS (+9.5 ps), while channel 1's

@@ -227,6 +227,6 @@ the ECO's own final report (+8.1 ps), where sign-off found +9.5 ps.
 What was not run
 ----------------
 
-``make release`` was not run for 1.0.1, and eqcheck was not run on B0's
+``make release`` was not run for 1.0.1, and the equivalence checker was not run on B0's
 netlist in this run (it gives no answer, ``runs/four_state.rst``).
 ``make views`` ran in the same clone after the sign-off.
