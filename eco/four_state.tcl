@@ -9,11 +9,41 @@
 # gate only ever closes with all the counters at zero, which is their reset
 # value. The hold and transition rounds that follow repair what the new reset
 # path needs.
+#
+# Each gate takes the reset from the net of rst_n's own polarity that gives
+# the earliest arrival at the gate, counted at SS in the functional mode on
+# A0's extracted parasitics: the arrival at the net's driver plus a wire cost
+# per um from the gate to the net's nearest pin, among the nets within a
+# radius. The nearest net alone lay deep in the repaired reset tree and made
+# the reset path to channel 2's gate the worst setup path (+9.5 ps at SS in
+# sign-off, against +43.0 ps before the ECO).
+
+# cost of distance, in ps per um, kept high so that a far net is taken only
+# for a large gain in arrival; and the radius, in um
+set wire_cost $::env(ECO_RESET_WIRE_PS_PER_UM)
+set radius $::env(ECO_RESET_RADIUS_UM)
 
 set_thread_count $::env(ECO_THREADS)
+set nldm $::env(PLATFORM_DIR)/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO OA SIMPLE} {
+        read_liberty $nldm/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+    }
+    read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $nldm/fakeram7_64x256.lib
+read_liberty $nldm/fakeram_256x64.lib
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# The SPEF is read before the constraints, whose port delays count from clock
+# arrivals, and again after them, as in the rounds.
+read_spef $::env(ECO_SPEF)
+read_sdc $::env(ECO_SDC_FUNC)
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_SPEF)
 
 proc master {name} {
     set found [$::db findMaster $name]
@@ -61,23 +91,54 @@ foreach {net inverted} [reset_tree $reset_port] {
 }
 utl::info FLW 813 "rst_n reaches [llength $reset_nets] driven nets of its own polarity through buffers and inverters"
 
-# The reset net whose driver is nearest to a point
-proc nearest_reset {x y} {
+# The latest arrival at SS, in ps, at the output of a net's driver
+proc driver_arrival {net} {
+    set driver [$net getFirstOutput]
+    set name [string map {[ \\[ ] \\]} [[$driver getInst] getName]]
+    set pin [get_pins $name/[[$driver getMTerm] getName]]
+    if {$pin eq ""} {
+        utl::error FLW 820 "no timing pin for the driver of [$net getName]"
+    }
+    set arrival [get_property $pin arrival_max]
+    if {![string is double -strict $arrival]} {
+        utl::error FLW 821 "no arrival at the driver of [$net getName]: $arrival"
+    }
+    return $arrival
+}
+
+# The distance in um from a point to a net's nearest pin
+proc pin_distance {net x y} {
     set best ""
-    set best_distance 0
+    foreach pin [$net getITerms] {
+        lassign [[$pin getInst] getLocation] px py
+        set distance [expr {(abs($px - $x) + abs($py - $y)) / 1000.0}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+        }
+    }
+    return $best
+}
+
+# The reset net with the least arrival plus wire cost from a point, among the
+# nets within the radius
+proc earliest_reset {x y} {
+    set best ""
+    set best_cost 0
     foreach net $::reset_nets {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        lassign [[$driver getInst] getLocation] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
+        set distance [pin_distance $net $x $y]
+        if {$distance eq "" || $distance > $::radius} continue
+        set arrival [driver_arrival $net]
+        set cost [expr {$arrival + $::wire_cost * $distance}]
+        if {$best eq "" || $cost < $best_cost} {
             set best $net
-            set best_distance $distance
+            set best_cost $cost
+            set best_text [format "arrival %.1f ps, %.2f um" $arrival $distance]
         }
     }
     if {$best eq ""} {
-        utl::error FLW 814 "no driven net carries rst_n"
+        utl::error FLW 814 "no net carrying rst_n within $::radius um"
     }
+    utl::info FLW 822 "[$best getName]: $best_text"
     return $best
 }
 
@@ -110,7 +171,7 @@ foreach name $gates {
         }
     }
     lassign [$driver getLocation] x y
-    set reset [nearest_reset $x $y]
+    set reset [earliest_reset $x $y]
     lappend inputs $reset
 
     set new_name "[string range $name 0 end-6].eco_reset_enable"
