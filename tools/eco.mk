@@ -26,6 +26,9 @@ B0_HOLD_OPTIONS = -hold_missed_only -skip_cell_moves
 B0_OPT_CONFIG = -keep_logic 1
 B0_SDC := constraints/pfb_b0_func.sdc constraints/pfb_b0_shift.sdc
 B0_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+# The reset ECO's pick of a reset net: wire cost in ps per um and radius in um
+B0_RESET_WIRE_PS_PER_UM = 2
+B0_RESET_RADIUS_UM = 20
 B0_FILL_CELLS = $(strip $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
   $(cell)_ASAP7_75t_$(vt))))
 
@@ -36,7 +39,7 @@ B0_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # As in the Makefile, a stamp holds a hash of the inputs and changes only with
 # their content. The A0 layout counts by content too.
 B0_EXTRACT_INPUTS := eco/extract.tcl
-B0_FOUR_STATE_INPUTS := eco/four_state.tcl tools/eco.mk
+B0_FOUR_STATE_INPUTS := eco/four_state.tcl $(word 1,$(B0_SDC)) tools/eco.mk
 B0_ROUND_INPUTS := eco/b0_round.tcl $(B0_SDC) $(SDC) $(SHIFT_SDC) tools/eco.mk
 B0_SETTINGS = $(THREADS) $(B0_HOLD_MARGIN) $(B0_SLEW_MARGIN) $(B0_HOLD_ITERATIONS) $(B0_TOUCH_SHARE) \
   $(B0_HOLD_OPTIONS) $(B0_OPT_CONFIG)
@@ -53,7 +56,7 @@ $(B0_STAMPS)/round.sha: FORCE
 
 $(B0_STAMPS)/four_state.sha: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(THREADS)"; sha256sum $(B0_FOUR_STATE_INPUTS); } | sha256sum > $@.new
+	@{ echo "$(THREADS) $(B0_RESET_WIRE_PS_PER_UM) $(B0_RESET_RADIUS_UM)"; sha256sum $(B0_FOUR_STATE_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(B0_STAMPS)/start.sha: $(B0_START)/final/$(DESIGN).def FORCE
@@ -75,10 +78,12 @@ $(B0_LIBERTY)/done: $(B0_STAMPS)/round.sha
 # simulations of the netlist. The rounds start from its result.
 $(B0_WORK)/four_state.odb: $(B0_STAMPS)/start.sha $(B0_STAMPS)/four_state.sha
 	mkdir -p $(@D)
-	env ECO_THREADS=$(THREADS) ECO_START=$(B0_START_RESULTS)/6_final.odb ECO_OUT=$(B0_WORK)/four_state \
-	  ECO_FILL_CELLS="$(B0_FILL_CELLS)" $(LAYPNR) -no_init -no_splash -exit eco/four_state.tcl \
+	env PLATFORM_DIR=$(PLATFORM_DIR) ECO_THREADS=$(THREADS) ECO_START=$(B0_START_RESULTS)/6_final.odb \
+	  ECO_SPEF=$(B0_START_RESULTS)/6_final.spef ECO_SDC_FUNC=$(word 1,$(B0_SDC)) \
+	  ECO_RESET_WIRE_PS_PER_UM=$(B0_RESET_WIRE_PS_PER_UM) ECO_RESET_RADIUS_UM=$(B0_RESET_RADIUS_UM) \
+	  ECO_OUT=$(B0_WORK)/four_state ECO_FILL_CELLS="$(B0_FILL_CELLS)" $(LAYPNR) -no_init -no_splash -exit eco/four_state.tcl \
 	  > $(B0_WORK)/four_state.log 2>&1 || (tail -20 $(B0_WORK)/four_state.log; exit 1)
-	grep -E "FLW-081[378]" $(B0_WORK)/four_state.log
+	grep -E "FLW-08(1[378]|22)" $(B0_WORK)/four_state.log
 
 # parasitics
 B0_EXTRACT = env PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit eco/extract.tcl
