@@ -29,7 +29,7 @@ pfb_b0,hold_slack_ns,0.003015
 pfb_b0,max_delays_ns,0.909
 pfb_b0,period_ns,0.909
 pfb_b0,power_mw,149.387
-pfb_b0,setup_slack_ns,0.0095
+pfb_b0,setup_slack_ns,0.043007
 pfb_b0,synth_cells,75011
 pfb_b0,timed_endpoints,93324
-pfb_b0,wire_length_um,1.09023e+06
+pfb_b0,wire_length_um,1.09026e+06
