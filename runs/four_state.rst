@@ -229,18 +229,60 @@ database (``eco/four_state.tcl``, run before the hold and transition rounds
 of ``make b0``). The gate that drives each of the four enables, an inverter in
 three channels and a NAND2 in channel 0, becomes a NAND2 or NAND3 with a
 ``rst_n`` net as its last input, so the enable becomes ``enable | !rst_n``.
-The script takes the net of ``rst_n``'s own polarity whose driver is nearest,
-places the new gate by the old one's site and reroutes the 13 nets that
-changed. The next state of every counter is the same, since the gate only
-ever closes with all the counters at zero. The rounds then found no hold or
-transition miss that the ECO had caused, and repaired the same 5 added and 6
-resized instances as before. B0 now has 19 of A0's 110,535 instances added,
-resized or removed (9 added, 6 resized, 4 removed), 0.02% against 3%. The new
-path from ``rst_n`` to the gates' enables is the worst setup path at SS in
-the functional mode, +8.1 ps in the ECO's own report and +9.5 ps in sign-off
-(+43.0 ps before): ``rst_n`` arrives at 764 ps,
-14 levels of the repaired reset tree take it to 1,034 ps, and the gate's
-latch is clocked early in the tree.
+The script places the new gate by the old one's site and reroutes the 12
+nets that changed. The next state of every counter is the same, since the
+gate only ever closes with all the counters at zero. The rounds then found no
+hold or transition miss that the ECO had caused, and repaired the same 5
+added and 6 resized instances as before. B0 now has 19 of A0's 110,535
+instances added, resized or removed (9 added, 6 resized, 4 removed), 0.02%
+against 3%.
+
+Which ``rst_n`` net each gate takes decides the new path's timing. The first
+version of the script took the net of ``rst_n``'s own polarity whose driver
+was nearest. In its whole sign-off the path to channel 2's gate became B0's
+worst setup path at SS in the functional mode, +9.5 ps (+8.1 ps in the ECO's
+own report, +43.0 ps before the ECO): ``rst_n`` arrives at 764 ps, and 14
+levels of the repaired reset tree took it to 1,034 ps at the chosen net, while
+the gate's latch is clocked early in the tree. Channel 1's gate had +43.3 ps.
+The script now times the A0 layout at SS in the functional mode (A0's
+extracted parasitics, B0's constraints) and takes, for each gate, the net
+with the least arrival at its driver plus 2 ps per um from the gate to the
+net's nearest pin, among the nets within 20 um. The wire cost is set high so
+that a far net is taken only for a large gain. The nets taken arrive at 492
+to 543 ps in that timing, against 548 to 631 ps for the nets taken before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Net taken, arrival at its driver, distance
+     - Net taken before (driver nearest), its arrival
+     - Sign-off setup slack at SS
+   * - channel 0
+     - ``net15067``, 492.4 ps, 7.8 um
+     - ``net42285``, 547.7 ps
+     - +130.7 ps
+   * - channel 1
+     - ``net51524``, 521.9 ps, 18.5 um
+     - ``net15072``, 594.9 ps
+     - +111.3 ps (was +43.3 ps)
+   * - channel 2
+     - ``net51527``, 542.7 ps, 5.6 um
+     - ``net42477``, 631.0 ps
+     - +91.9 ps (was +9.5 ps)
+   * - channel 3
+     - ``net15067``, 492.6 ps, 5.5 um
+     - ``net51376``, 574.0 ps
+     - +142.9 ps
+
+In the whole sign-off of the rebuilt B0 (2026-12-21) every check passed and
+the worst setup slack at SS is +43.0 ps again, on A0's own worst path. The
+earlier nets now carry one more load each, so the worst path from ``rst_n``
+to a register is +44.6 ps at SS (``u_slots.present[149]``; +52.6 ps in A0),
+and setup at TT and FF is +163.1 and +219.0 ps (c5's B0: +167.0 and
++221.7 ps). Hold is unchanged; the four gates' hold slack is +197 to
++234 ps at SS. The four-state check passes on the rebuilt netlist, with the
+same traffic figures as before.
 
 The RTL was left without the timer gate change. Written into the patched RTL
 (``enable | !rst_n``), it made the equivalence checker's proof against A0's netlist end with
@@ -269,30 +311,36 @@ no answer, while the patch without it is proved equal to A0 in 31 s.
 Equivalence
 -----------
 
-The equivalence checker proves the patched RTL equal to A0's final netlist, with ``scan_en``
-held at 0 and the scan outputs taken off (``make equiv``, 31 s). On B0's
-netlist after the reset ECO it ends with no answer: "INCONCLUSIVE, no relation
-between the registers was found", after 8 minutes with the project's job and
-after about 15 minutes each with the reset named (``reset_cycles`` 4) and with
-``unset_registers: chosen_after_reset`` as well, against the patched RTL with
-and without the timer gate change. ``make equiv-b0`` therefore fails, and it
-stays out of CI and ``make signoff`` as a listed miss. The sign-off command's
-checks stand in for it: on the ECO's netlist its ``rtl`` check proved all 771
-outputs and 20,710 registers' next states equal to the patched RTL, its
-``equiv`` check proved the netlist equal to the synthesized one, and its
-``frozen`` check passed with the 624 counter registers excepted from the
-frozen logic. The A0 sign-off's ``rtl`` check passes on the patched RTL too.
+The equivalence checker proves the patched RTL equal to A0's final netlist,
+with ``scan_en`` held at 0 and the scan outputs taken off (``make equiv``,
+31 s). On B0's netlist after the reset ECO it gives no answer: it finds no
+relation between the registers, and the four timer clock gates stay
+undecided, since their enables differ from the RTL's while ``rst_n`` is low,
+and the counters agree only because the gates close with the counters at
+zero. Seven jobs were run, each ending with no answer after 8 to 32
+minutes: on the first ECO's netlist, the project's job, and the reset named
+with registers that no reset sets left free, against the patched RTL with and
+without the timer gate change; then, with the library's clock gates read as
+enables, that alone and with the reset named (first ECO's netlist), and with
+the reset named and the free registers in both of the checker's reset-based
+modes (rebuilt netlist). Their settings are listed in ``tools/README.rst``.
+``make equiv-b0`` therefore fails, and it stays out of CI and ``make signoff`` as a listed miss.
+
+The sign-off command's checks stand in for it: on B0's netlist its ``rtl``
+check proved all 771 outputs and 20,710 registers' next states equal to the
+patched RTL, its ``equiv`` check proved the netlist equal to the synthesized
+one, and its ``frozen`` check passed with the 624 counter registers excepted
+from the frozen logic. The A0 sign-off's ``rtl`` check passes on the patched
+RTL too.
 
 What was not run or checked
 ---------------------------
 
 - The equivalence checker on B0's netlist, as above.
-- A timing-driven choice of the ``rst_n`` net for the reset ECO. The nearest
-  net was taken in each channel. In the whole sign-off of the ECO's layout,
-  channel 2's gate is the worst setup path at SS (+9.5 ps), while channel 1's
-  is +43.3 ps, so a shallower net of the reset tree for channel 2 would likely
-  give back most of the 43.0 ps that B0 had. It was not tried, since it needs
-  another B0 build and sign-off.
+- The reset net pick's cost leaves out the load that the new gate adds to the
+  chosen net's other sinks. The worst path from ``rst_n`` to a register lost
+  8 ps at SS (+52.6 to +44.6 ps), still above A0's worst path (+43.0 ps). No
+  other weighting or radius was tried.
 - ``make check-inputs`` as a whole. Its four-state case (the driver of
   ``cell_valid`` cut) was run alone and failed as expected with ``UNKNOWN
   cell_valid``.
