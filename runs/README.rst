@@ -133,12 +133,23 @@ decided.
      - as c4
      - 0
      - 65.7%
+   * - 1.0.1 rc1 sign-off
+     - 80
+     - ``make signoff`` from a clean clone on the patched RTL: A0 (c5), B0
+       with the reset ECO on the nearest reset nets, sign-off of both
+     - 110,517
+     - +43.0 A0, +9.5 B0 (sign-off)
+     - 0
+     - 20.7 / 8.0 A0, 15.7 / 3.0 B0 (sign-off)
+     - as c4
+     - 0
+     - 65.7%
    * - 1.0.1 sign-off
      - 80
      - ``make signoff`` from a clean clone on the patched RTL: A0 (c5), B0
-       with the reset ECO, sign-off of both
+       with the reset ECO on timed reset nets, sign-off of both
      - 110,517
-     - +43.0 A0, +9.5 B0 (sign-off)
+     - +43.0 A0, +43.0 B0 (sign-off)
      - 0
      - 20.7 / 8.0 A0, 15.7 / 3.0 B0 (sign-off)
      - as c4
@@ -178,4 +189,6 @@ Records
   found, the RTL ECO and B0's reset ECO
 - :doc:`views` the scan shift timing models and their comparison with the
   block's own timing
+- :doc:`signoff-1.0.1-rc1` the first ``make signoff`` of release 1.0.1,
+  superseded since B0's reset ECO then cut its setup slack to +9.5 ps
 - :doc:`signoff-1.0.1` ``make signoff`` of release 1.0.1 from a clean clone

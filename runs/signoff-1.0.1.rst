@@ -3,63 +3,64 @@ signoff-1.0.1: make signoff of release 1.0.1 from a clean clone
 
 This run signs off release 1.0.1: A0 is run c5's layout, unchanged, and B0 is
 c5's B0 with the reset ECO that lets ``rst_n`` open the bank timers' clock
-gates. Simulation and the sign-off command's RTL checks read the patched RTL
-(``build/rtl_eco``, from ``eco/four_state.patch``). The clone of commit
-2873188 began with an empty build folder on 2026-12-21, at 8 threads, and
-``make final b0`` rebuilt synthesis, the A0 flow to GDS and B0 in 19 minutes.
-A0's DEF is byte for byte that of the c5 sign-off, and B0's that of the whole
-sign-off of the ECO's layout that came before it. The clone was then brought
-to commit 3f2d4fa, which changed only B0's rows of ``runs/signoff.csv``, and
-``make signoff`` found every stage up to date. It ran the whole sign-off
-command on ``signoff/pfb.toml`` and ``signoff/pfb_b0.toml``, one after the
-other, and then the project's own checks, in 2 h 35 min: the A0 sign-off
-64 minutes, the B0 sign-off 60 and the own checks 31.
+gates, each gate taking the ``rst_n`` net with the earliest arrival near it
+(``runs/four_state.rst``). Simulation and the sign-off command's RTL checks
+read the patched RTL (``build/rtl_eco``, from ``eco/four_state.patch``).
+A fresh clone of commit c8f3865 began with an empty build folder on
+2026-12-21, at 8 threads, and its ``make signoff`` ran from 06:38 to 09:00
+UTC (2 h 21 min): synthesis and the A0 flow to GDS in 6 minutes, B0 in 7.5,
+the whole sign-off command on ``signoff/pfb.toml`` in 49 minutes and on
+``signoff/pfb_b0.toml`` in 53.5, and the project's own checks in 25.5. A0's
+DEF is byte for byte that of the c5 sign-off, and B0's that of the whole
+sign-off with ``--record`` that wrote B0's rows of ``runs/signoff.csv``
+before the run. The four reset nets were the same in both builds.
 
 Both revisions pass: SIGNOFF PASS for ``pfb`` (29 checks passed, 5 not
 applicable) and for ``pfb_b0`` (30 passed, 4 not applicable), and every own
 check passed. The record check compared each run's figures with
-``runs/signoff.csv`` and passed in both. A0's figures are c5's. B0's differ
-from c5's only where its reset ECO reaches: setup at SS in the functional mode
-(+9.5 ps, was +43.0 ps), setup at TT (+146.1 ps, was +167.0 ps) and FF
-(+218.6 ps, was +221.7 ps), 9 added, 6 resized and 4 removed instances (was
-5 and 6), and the power figure by 0.005 mW. The frozen check passed with its
-624 excepted counter registers.
+``runs/signoff.csv`` and passed in both. A0's figures are c5's. B0's
+recorded figures are c5's too (setup +43.0 ps at SS, hold +3.0 ps at FF);
+setup at TT and FF is +163.1 and +219.0 ps (c5's B0: +167.0 and +221.7 ps),
+since the four reset nets that the ECO takes carry one more load each, and B0
+has 9 added, 6 resized and 4 removed instances (c5's B0: 5 and 6). The frozen
+check passed with its 624 excepted counter registers. The power table
+regenerated from this run is byte for byte the committed ``runs/power.rst``.
 
 A0
 --
 
 ::
 
-    PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  design       14 of 14 items passed, 111 s
-    PASS  size         2 of 2 items passed, 130 s
-    PASS  placement    4 of 4 items passed, 131 s
-    PASS  bench        16 of 16 items passed, 134 s
-    PASS  structure    7 of 7 items passed, 157 s
-    PASS  grid         7 of 7 items passed, 178 s
-    PASS  coverage     3 of 3 items passed, 210 s
-    PASS  macros       11 of 11 items passed, 363 s
-    PASS  crossings    5 of 5 items passed, 458 s
-    PASS  equiv        6 of 6 items passed, 560 s
-    PASS  mutants      2 of 2 items passed, 564 s
-    PASS  rtl          6 of 6 items passed, 770 s
-    PASS  parasitics   3 of 3 items passed, 923 s
-    PASS  electrical   13 of 13 items passed, 923 s
-    PASS  gatesim      24 of 24 items passed, 941 s
-    PASS  slack        36 of 36 items passed, 946 s
-    PASS  corners      11 of 11 items passed, 954 s
-    PASS  lvs          7 of 7 items passed, 1039 s
-    PASS  power        4 of 4 items passed, 1833 s
-    PASS  routing      6 of 6 items passed, 1963 s
-    PASS  drc          3 of 3 items passed, 2232 s
-    PASS  ir           2 of 2 items passed, 2273 s
-    PASS  exceptions   3 of 3 items passed, 3803 s
-    PASS  constrained  19 of 19 items passed, 3804 s
-    PASS  clocks       16 of 16 items passed, 3805 s
-    PASS  sdc          23 of 23 items passed, 3806 s
+    PASS  size         2 of 2 items passed, 82 s
+    PASS  placement    4 of 4 items passed, 86 s
+    PASS  structure    7 of 7 items passed, 112 s
+    PASS  bench        16 of 16 items passed, 114 s
+    PASS  design       14 of 14 items passed, 122 s
+    PASS  grid         7 of 7 items passed, 136 s
+    PASS  coverage     3 of 3 items passed, 236 s
+    PASS  macros       11 of 11 items passed, 307 s
+    PASS  crossings    5 of 5 items passed, 411 s
+    PASS  mutants      2 of 2 items passed, 493 s
+    PASS  equiv        6 of 6 items passed, 494 s
+    PASS  rtl          6 of 6 items passed, 668 s
+    PASS  parasitics   3 of 3 items passed, 741 s
+    PASS  electrical   13 of 13 items passed, 741 s
+    PASS  slack        36 of 36 items passed, 763 s
+    PASS  corners      11 of 11 items passed, 769 s
+    PASS  gatesim      24 of 24 items passed, 781 s
+    PASS  lvs          7 of 7 items passed, 891 s
+    PASS  power        4 of 4 items passed, 1429 s
+    PASS  routing      6 of 6 items passed, 1571 s
+    PASS  ir           2 of 2 items passed, 1740 s
+    PASS  drc          3 of 3 items passed, 1797 s
+    PASS  exceptions   3 of 3 items passed, 2936 s
+    PASS  clocks       16 of 16 items passed, 2938 s
+    PASS  constrained  19 of 19 items passed, 2938 s
+    PASS  sdc          23 of 23 items passed, 2939 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        3 of 3 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -74,44 +75,43 @@ B0
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 121 s
-    PASS  size         2 of 2 items passed, 131 s
-    PASS  design       14 of 14 items passed, 154 s
-    PASS  bench        16 of 16 items passed, 159 s
-    PASS  structure    7 of 7 items passed, 176 s
-    PASS  grid         7 of 7 items passed, 184 s
-    PASS  coverage     3 of 3 items passed, 355 s
-    PASS  macros       11 of 11 items passed, 484 s
-    PASS  mutants      2 of 2 items passed, 556 s
-    PASS  equiv        6 of 6 items passed, 567 s
-    PASS  crossings    5 of 5 items passed, 568 s
-    PASS  parasitics   3 of 3 items passed, 722 s
-    PASS  electrical   13 of 13 items passed, 736 s
-    PASS  slack        36 of 36 items passed, 757 s
-    PASS  corners      11 of 11 items passed, 768 s
-    PASS  frozen       7 of 7 items passed, 895 s
-    PASS  rtl          6 of 6 items passed, 964 s
-    PASS  gatesim      24 of 24 items passed, 1003 s
-    PASS  lvs          7 of 7 items passed, 1140 s
-    PASS  routing      6 of 6 items passed, 1665 s
-    PASS  power        4 of 4 items passed, 1889 s
-    PASS  drc          3 of 3 items passed, 2198 s
-    PASS  ir           2 of 2 items passed, 2272 s
-    PASS  exceptions   3 of 3 items passed, 3593 s
-    PASS  constrained  19 of 19 items passed, 3595 s
-    PASS  clocks       16 of 16 items passed, 3595 s
-    PASS  sdc          23 of 23 items passed, 3597 s
+    PASS  size         2 of 2 items passed, 94 s
+    PASS  placement    4 of 4 items passed, 100 s
+    PASS  structure    7 of 7 items passed, 132 s
+    PASS  bench        16 of 16 items passed, 140 s
+    PASS  grid         7 of 7 items passed, 144 s
+    PASS  design       14 of 14 items passed, 152 s
+    PASS  coverage     3 of 3 items passed, 375 s
+    PASS  macros       11 of 11 items passed, 451 s
+    PASS  crossings    5 of 5 items passed, 514 s
+    PASS  equiv        6 of 6 items passed, 515 s
+    PASS  mutants      2 of 2 items passed, 516 s
+    PASS  parasitics   3 of 3 items passed, 616 s
+    PASS  electrical   13 of 13 items passed, 618 s
+    PASS  slack        36 of 36 items passed, 637 s
+    PASS  corners      11 of 11 items passed, 643 s
+    PASS  frozen       7 of 7 items passed, 804 s
+    PASS  rtl          6 of 6 items passed, 833 s
+    PASS  gatesim      24 of 24 items passed, 904 s
+    PASS  lvs          7 of 7 items passed, 999 s
+    PASS  routing      6 of 6 items passed, 1524 s
+    PASS  power        4 of 4 items passed, 1733 s
+    PASS  drc          3 of 3 items passed, 2023 s
+    PASS  ir           2 of 2 items passed, 2101 s
+    PASS  exceptions   3 of 3 items passed, 3198 s
+    PASS  constrained  19 of 19 items passed, 3198 s
+    PASS  clocks       16 of 16 items passed, 3199 s
+    PASS  sdc          23 of 23 items passed, 3201 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        3 of 3 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS pfb_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-B0's worst setup paths at SS in the functional mode, from the run's timing
-reports (``scripts/worst_paths.py``). Two of the five are the reset ECO's new
-paths from ``rst_n`` to a bank timer clock gate. Channel 2's is the worst,
-since the ECO took the nearest ``rst_n`` net, which lies deep in the repaired
-reset tree (``runs/four_state.rst``).
+B0's worst paths at SS in the functional mode, from the run's timing reports
+(``scripts/worst_paths.py``). The worst setup path is A0's own; the next four
+run from ``rst_n`` into the slot table, whose reset nets the ECO loads. The
+four timer gates' reset paths have +91.9 to +142.9 ps.
 
 .. list-table::
    :header-rows: 1
@@ -121,23 +121,23 @@ reset tree (``runs/four_state.rst``).
      - Startpoint
      - Endpoint
    * - func, SS, setup
-     - 9.5
-     - ``rst_n``
-     - ``g_channel[2].u_bank_timers.u_timer_gate.u_icg``
-   * - func, SS, setup
      - 43.0
      - ``u_regs.increment[17]$_DFF_P_``
      - ``u_regs.g_counter[4].count[31]$_SDFF_PP0_``
    * - func, SS, setup
-     - 43.3
+     - 44.6
      - ``rst_n``
-     - ``g_channel[1].u_bank_timers.u_timer_gate.u_icg``
+     - ``u_slots.present[149]$_SDFF_PP0_``
    * - func, SS, setup
-     - 51.8
+     - 45.6
      - ``rst_n``
-     - ``u_regs.latency[6]$_SDFFE_PP1P_``
+     - ``u_slots.present[148]$_SDFF_PP0_``
    * - func, SS, setup
-     - 52.0
+     - 48.7
+     - ``rst_n``
+     - ``u_slots.present[299]$_SDFF_PP0_``
+   * - func, SS, setup
+     - 49.0
      - ``rst_n``
      - ``u_slots.present[46]$_SDFF_PP0_``
    * - func, SS, hold
@@ -172,7 +172,7 @@ Figures
      - B0
    * - setup func SS / TT / FF (ps)
      - +43.0 / +166.5 / +220.9
-     - +9.5 / +146.1 / +218.6
+     - +43.0 / +163.1 / +219.0
    * - hold func SS / TT / FF (ps)
      - +20.7 / +13.5 / +8.0
      - +15.7 / +8.5 / +3.0
@@ -195,13 +195,16 @@ Figures
 Own checks
 ----------
 
+The clock target lines are left out here; they match c5's (skew 35.0 ps at
+SS and 28.7 ps at FF, macro lead 92.5 and 58.2 ps).
+
 ::
 
     PASS scan shift: 16 chains, 20710 flops
     FOUR STATE PASS: 7090 core samples, 643 register samples, 2 resets (RTL, 16 files, 7154 edges)
-    FOUR STATE FAIL, as expected on this design: 186 unknown samples on 2 outputs (released RTL)
-    FOUR STATE FAIL, as expected on this design: 17833 unknown samples on 5 outputs (A0 netlist)
-    FOUR STATE PASS: 7090 core samples, 643 register samples, 2 resets (netlist build/pfb_b0/..., 7154 edges)
+    FOUR STATE FAIL, as expected on this design: 186 unknown samples on 2 outputs (RTL, 16 files)
+    FOUR STATE FAIL, as expected on this design: 17833 unknown samples on 5 outputs (netlist build/pfb/results/asap7/pfb/base/6_final.v)
+    FOUR STATE PASS: 7090 core samples, 643 register samples, 2 resets (netlist build/pfb_b0/results/asap7/pfb/base/6_final.v, 7154 edges)
     equiv: PASS, build/pfb/results/asap7/pfb/base/6_final.v equals the RTL
     PASS  aspect                 core 302.40 x 215.73 um, 1.402:1 (target 1.4:1 within 1%)
     PASS  utilization            65.7% (cells, taps and macros over the core; target 66% within 2 points)
@@ -211,22 +214,21 @@ Own checks
     PASS  slow  clk_macro_tap          18 macros at 291.5 to 315.1 ps, 92.5 ps before the mean flop (60 to 100)
     PASS  fast  clk_skew               28.7 ps across the flops (limit 60)
     PASS  fast  clk_macro_tap          18 macros at 173.3 to 191.6 ps, 58.2 ps before the mean flop (40 to 75)
-    PASS  b0_touch               8 nets above 90 ps at SS and 0 endpoints under 10 ps of hold slack at FF (func and shift)
+    PASS  b0_touch               8 nets above 90 ps at SS and 0 endpoints under 10 ps of hold slack at FF (func and shift): at least 8 instances against 3316, 3% of 110535
     check_targets: PASS
     PASS  b0_touched             19 of 110535 A0 instances added, resized, moved or removed, 0.02% (limit 3%, aim 2%)
     PASS  slvt_share             11551 of 110522 cells SLVT, 10.5% (limit 28%); LVT 10029, RVT 88942
     PASS  hold_buffers           6161 cells named hold*, 492.7 of 16318.5 um2, 3.02% of the cell area (limit 7%)
-    PASS  b0_setup               worst setup slack at SS 8.1 ps over func, shift (build/pfb_b0/eco/final.txt)
+    PASS  b0_setup               worst setup slack at SS 42.9 ps over func, shift (build/pfb_b0/eco/final.txt)
     check_b0: PASS
 
-The power table was written to ``build/signoff/power.rst`` and, with this
-run's name, to ``runs/power.rst``. The B0 dry run on A0 is unchanged from c5
-(8 nets over 90 ps at SS, no hold endpoint under 10 ps). ``b0_setup`` reads
-the ECO's own final report (+8.1 ps), where sign-off found +9.5 ps.
+``b0_setup`` reads the ECO's own final report (+42.9 ps), where sign-off
+found +43.0 ps. The B0 dry run on A0 is unchanged from c5 (8 nets over 90 ps
+at SS, no hold endpoint under 10 ps).
 
 What was not run
 ----------------
 
-``make release`` was not run for 1.0.1, and the equivalence checker was not run on B0's
-netlist in this run (it gives no answer, ``runs/four_state.rst``).
+``make release`` was not run for 1.0.1. The equivalence checker was not run
+on B0's netlist in this run; it gives no answer there (``runs/four_state.rst``).
 ``make views`` ran in the same clone after the sign-off.

@@ -306,9 +306,10 @@ up to 282 ps before a ``reg_clk`` edge, and its hold there is negative. The
 
 B0's tables (``build/views/compare/b0``) give the same figures to 0.1 ps, but
 for hold, where the report is larger than the model by B0's 10 ps hold
-uncertainty. The views of release 1.0.1, written in its clean clone from B0
-with the reset ECO, pass the same comparison, and their tables differ from
-these by 0.1 ps at most. The comparison fails where an arc or a path is missing, where a
+uncertainty. The views of release 1.0.1, written in the clean clones of both
+its runs (``signoff-1.0.1-rc1`` and ``signoff-1.0.1``) from B0 with the reset
+ECO, pass the same comparison. Their A0 tables are these, and their B0 tables
+differ from these by 0.1 ps at most. The comparison fails where an arc or a path is missing, where a
 path starts or ends on another clock than its arc's, or where the difference
 passes 30 ps plus 10% of the report. In the first build of these views it
 failed as it should on A0's SS model read in an FF session (seven arcs out,
