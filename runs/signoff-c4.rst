@@ -120,7 +120,8 @@ Before and after
      - 4.57% / 4.28%
      - 1.04% / 1.04%
      - 1.04% / 1.04%
-   * - Power (mW, TT, workload)
+   * - Sign-off power figure (mW, TT, workload; counts each macro twice,
+       see ``runs/power.rst``)
      - 149.5
      - 149.4
      - 149.4

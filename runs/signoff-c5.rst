@@ -137,7 +137,8 @@ Figures
    * - Static IR drop VDD / VSS
      - 1.38% / 1.46%
      - 1.38% / 1.46%
-   * - Power (TT, workload)
+   * - Sign-off power figure (TT, workload; counts each macro twice,
+       see ``runs/power.rst``)
      - 149.4 mW
      - 149.4 mW
    * - DRC, LVS, routing
