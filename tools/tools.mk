@@ -16,7 +16,7 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* D
 define run_synthesis
 	mkdir -p $(SYNTH)
 	env DESIGN_NAME=$(DESIGN) WINDOW_DEPTH=$(WINDOW_DEPTH) \
-	  SYNTH_SOURCES="$(abspath $(RTL))" SYNTH_SDC=$(abspath $(SDC)) \
+	  SYNTH_SOURCES="$(abspath $(SYNTH_RTL))" SYNTH_SDC=$(abspath $(SDC)) \
 	  SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  SYNTH_THREADS=$(THREADS) SYNTH_NETLIST=$(abspath $@) \
 	  SYNTH_REPORTS=$(abspath $(SYNTH)) SYNTH_STAGES=$(abspath $(BUILD))/synth_stages \
