@@ -18,6 +18,8 @@ SYNTH := $(BUILD)/synth
 STAMPS := $(BUILD)/stamps
 
 RTL := $(sort $(wildcard rtl/*.sv))
+# Synthesis reads rtl/ for A0, and C0's own RTL when make c0 sets this.
+SYNTH_RTL := $(RTL)
 # The RTL that simulations, sign-off's RTL checks and the hand-off use is a
 # copy of rtl/ with the four-state ECO applied. Synthesis reads rtl/, so the
 # released netlists stay as they were built.
@@ -28,6 +30,7 @@ RTL_ECO := $(patsubst rtl/%,$(RTL_ECO_DIR)/%,$(RTL))
 SDC := constraints/pfb_func.sdc
 SHIFT_SDC := constraints/pfb_shift.sdc
 FLOW_CONFIG := flow/config.mk
+FLOW_CONFIG_INPUTS := $(FLOW_CONFIG)
 
 include tools/tools.mk
 
@@ -41,8 +44,8 @@ all: final
 # A stage is redone when the content of its inputs changes, not their dates:
 # each stamp holds a hash of the inputs and is rewritten only when it differs,
 # so a fresh checkout over a kept build folder reuses every finished stage.
-SYNTH_INPUTS := $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS := $(FLOW_CONFIG) $(wildcard flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl)
+SYNTH_INPUTS := $(SYNTH_RTL) $(SDC) tools/synth.tcl tools/tools.mk
+FLOORPLAN_INPUTS := $(FLOW_CONFIG_INPUTS) $(wildcard flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl)
 PLACE_INPUTS := $(wildcard flow/place_repair.tcl flow/place_legalize.tcl flow/place_report.tcl flow/report.tcl flow/scan_stitch.tcl)
 CTS_INPUTS := $(wildcard flow/cts_pre.tcl flow/cts_post.tcl flow/report.tcl) $(SDC)
 ROUTE_INPUTS := $(wildcard flow/route_report.tcl flow/report.tcl)
@@ -130,6 +133,30 @@ $(RTL_ECO) &: $(RTL) $(RTL_ECO_PATCH)
 	rm -rf $(RTL_ECO_DIR)
 	mv $(RTL_ECO_DIR).new $(RTL_ECO_DIR)
 
+# C0's RTL
+# C0 is the patched RTL with the power changes of eco/c0_*.patch, applied in
+# their order. rtl-c0-steps keeps the RTL after each change, for the
+# equivalence proof of each step.
+RTL_C0_DIR := build/rtl_c0
+RTL_C0_PATCHES := $(sort $(wildcard eco/c0_*.patch))
+RTL_C0 := $(patsubst rtl/%,$(RTL_C0_DIR)/%,$(RTL))
+
+.PHONY: rtl-c0
+rtl-c0: $(RTL_C0)
+
+$(RTL_C0) &: $(RTL_ECO) $(RTL_C0_PATCHES)
+	rm -rf $(RTL_C0_DIR).new
+	mkdir -p $(RTL_C0_DIR).new/step0
+	cp $(RTL_ECO) $(RTL_C0_DIR).new/step0/
+	step=0; for patch in $(RTL_C0_PATCHES); do \
+	  next=$$((step + 1)); cp -r $(RTL_C0_DIR).new/step$$step $(RTL_C0_DIR).new/step$$next; \
+	  patch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(RTL_C0_DIR).new/step$$next < $$patch || exit 1; \
+	  ! ls $(RTL_C0_DIR).new/step$$next/*.rej 2>/dev/null || exit 1; \
+	  step=$$next; \
+	done; cp $(RTL_C0_DIR).new/step$$step/*.sv $(RTL_C0_DIR).new/
+	rm -rf $(RTL_C0_DIR)
+	mv $(RTL_C0_DIR).new $(RTL_C0_DIR)
+
 # simulations of the layout, equivalence, protocol models and checks
 include tools/scan_sim.mk
 include tools/equiv.mk
@@ -140,4 +167,5 @@ include tools/eco.mk
 .PHONY: b0
 b0: $(B0_FINAL)/$(DESIGN).def $(B0_FINAL)/$(DESIGN).gds
 include model/model.mk
+include c0.mk
 include ci.mk
