@@ -168,4 +168,5 @@ include tools/eco.mk
 b0: $(B0_FINAL)/$(DESIGN).def $(B0_FINAL)/$(DESIGN).gds
 include model/model.mk
 include c0.mk
+include tests/bench/bench.mk
 include ci.mk

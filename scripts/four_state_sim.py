@@ -69,7 +69,7 @@ def netlist_sources(args):
 def simulate(args, files, work):
     listing = work / "files.f"
     listing.write_text("\n".join(files) + "\n")
-    command = [part.format(files=listing.resolve(), top=TESTBENCH_TOP, work=work.resolve())
+    command = [part.format(files=listing.resolve(), top=args.testbench_top, work=work.resolve())
                for part in shlex.split(args.simulator)]
     print("running " + " ".join(shlex.quote(part) for part in command))
     log_path = work / "four_state.log"
@@ -120,6 +120,7 @@ def main():
     parser.add_argument("--macros", nargs="*", help="macro models, files or folders")
     parser.add_argument("--macro-lef", nargs="*", help="LEF for stubs of macros that have no model")
     parser.add_argument("--testbench", default=str(ROOT / "tb/pfb_four_state_tb.sv"))
+    parser.add_argument("--testbench-top", default=TESTBENCH_TOP, help="top module of the testbench")
     parser.add_argument("--work", required=True, help="scratch folder for the file list and log")
     parser.add_argument("--simulator", required=True,
                         help="simulator command with {files}, {top} and {work} to fill in")
@@ -133,6 +134,9 @@ def main():
     testbench = Path(args.testbench)
     if not testbench.is_file():
         fail(f"no testbench at {testbench}")
+    if not re.search(rf"^\s*module\s+{re.escape(args.testbench_top)}\b", testbench.read_text(errors="replace"),
+                     re.MULTILINE):
+        fail(f"no module {args.testbench_top} in {testbench}")
     if not Path(args.cells).is_dir():
         fail(f"no cell models at {args.cells}")
     for path in args.macros or []:
