@@ -1,6 +1,6 @@
-# Simulations on Poppy: scan shift of the last layout, the four-state traffic
-# check of the RTL and both layouts, and the bad inputs that each of the
-# project's checks must fail on
+# Simulations on Poppy: scan shift of the last layout and of C0, the
+# four-state traffic check of the RTL and the layouts, and the bad inputs that
+# each of the project's checks must fail on
 
 POPPY ?= poppy
 SIMULATOR_COMMAND = $(POPPY) sim -nospecify --threads 4 -f {files} --top {top}
@@ -21,6 +21,14 @@ $(SIM_DIR)/$(DESIGN).v: $(SIM_DEF)
 
 scan-shift: $(SIM_NETLIST)
 	python3 scripts/scan_shift.py $(SIM_ARGS) --work $(SIM_DIR)/scan_shift
+
+# C0's variables come from c0.mk, which is read after this file.
+.PHONY: scan-shift-c0
+scan-shift-c0:
+	@test -f $(C0_RESULTS)/6_final.v || (echo "scan-shift-c0: no netlist $(C0_RESULTS)/6_final.v"; exit 1)
+	python3 scripts/scan_shift.py --netlist $(C0_RESULTS)/6_final.v --top $(DESIGN) \
+	  --cells $(PLATFORM_DIR)/verilog/stdcell --macros tb/macros --simulator '$(SIMULATOR_COMMAND)' \
+	  --work $(C0_BUILD)/sim/scan_shift
 
 # four-state traffic check
 # B0's variables come from eco.mk, which is read after this file, so its
@@ -49,6 +57,16 @@ four-state-a0:
 
 four-state-b0:
 	$(FOUR_STATE) --netlist $(B0_RESULTS)/6_final.v --work $(FOUR_STATE_DIR)/four_state_b0
+
+# C0 has its own RTL, and its netlist has no functional ECO, so both must pass
+# with no unknown control output.
+.PHONY: four-state-c0-rtl four-state-c0
+
+four-state-c0-rtl: rtl-c0
+	$(FOUR_STATE) --rtl $(RTL_C0) --work $(FOUR_STATE_DIR)/four_state_c0_rtl
+
+four-state-c0:
+	$(FOUR_STATE) --netlist $(C0_RESULTS)/6_final.v --work $(FOUR_STATE_DIR)/four_state_c0
 
 check-inputs: $(SIM_NETLIST)
 	python3 tests/checks/run_checks.py --netlist $(SIM_NETLIST) --def $(SIM_DEF) \

@@ -24,3 +24,20 @@ define run_synthesis
 	  > $(SYNTH)/synth.log 2>&1 || (tail -20 $(SYNTH)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH)/synth.log
 endef
+
+# standard-cell power of a C0 stage at TT, with the activity of a routed
+# layout's sign-off power run, to judge a change before routing
+ESTIMATE_STAGE ?= 4_cts
+ESTIMATE_ACTIVITY ?= build/signoff/$(DESIGN)_c0-power/activity/activity.tcl
+ESTIMATE_DIR = $(C0_BUILD)/power_estimate
+
+.PHONY: power-estimate-c0
+power-estimate-c0:
+	@test -f $(ESTIMATE_ACTIVITY) || (echo "power-estimate-c0: no activity file $(ESTIMATE_ACTIVITY)"; exit 1)
+	mkdir -p $(ESTIMATE_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) ESTIMATE_DB=$(C0_RESULTS)/$(ESTIMATE_STAGE).odb \
+	  ESTIMATE_SDC=$(C0_RESULTS)/$(ESTIMATE_STAGE).sdc ESTIMATE_ACTIVITY=$(ESTIMATE_ACTIVITY) \
+	  ESTIMATE_OUT=$(ESTIMATE_DIR)/$(ESTIMATE_STAGE).txt \
+	  $(LAYPNR) -no_init -no_splash -threads 4 -exit flow/power_estimate.tcl \
+	  > $(ESTIMATE_DIR)/$(ESTIMATE_STAGE).log 2>&1 || (tail -20 $(ESTIMATE_DIR)/$(ESTIMATE_STAGE).log; exit 1)
+	grep -E "^annotated|^Total" $(ESTIMATE_DIR)/$(ESTIMATE_STAGE).txt $(ESTIMATE_DIR)/$(ESTIMATE_STAGE).log
