@@ -6,7 +6,14 @@ C0_SHIFT_SDC := constraints/pfb_c0_shift.sdc
 C0_FLOW_CONFIG := flow/config_c0.mk
 C0_RESULTS := $(C0_BUILD)/results/asap7/$(DESIGN)/base
 C0_SETTINGS = BUILD=$(C0_BUILD) SYNTH_RTL="$(RTL_C0)" SDC=$(C0_SDC) SHIFT_SDC=$(C0_SHIFT_SDC) FLOW_CONFIG=$(C0_FLOW_CONFIG) \
-  FLOW_CONFIG_INPUTS="flow/config.mk $(C0_FLOW_CONFIG)"
+  FLOW_CONFIG_INPUTS="flow/config.mk $(C0_FLOW_CONFIG) tools/layout_c0.mk" PLACE_EXTRA_INPUTS=flow/pins_a0.tcl \
+  ROUTE_EXTRA_INPUTS=tools/route_repair.tcl
+
+# A0's pins, fixed before C0's pin placer runs. The file is committed, so that
+# C0 builds without A0, and make pins-a0 writes it again from A0's DEF.
+.PHONY: pins-a0
+pins-a0: final
+	python3 scripts/pin_placement.py --def $(FINAL)/$(DESIGN).def --name "A0's routed DEF" --output flow/pins_a0.tcl
 
 .PHONY: c0 c0-place c0-cts c0-route
 c0: rtl-c0
@@ -14,3 +21,23 @@ c0: rtl-c0
 
 c0-place c0-cts c0-route: c0-%: rtl-c0
 	$(MAKE) --no-print-directory $* $(C0_SETTINGS)
+
+# C0's own checks
+# The pin check holds C0 to the released A0 layout, which the chip's floorplan
+# was drawn around.
+C0_DEF = $(C0_BUILD)/final/$(DESIGN).def
+C0_PIN_REFERENCE ?= build/$(DESIGN)/final/$(DESIGN).def
+
+.PHONY: check-c0 check-pins-c0 check-targets-c0
+
+check-c0: c0
+	$(MAKE) --no-print-directory -j 4 check-pins-c0 check-targets-c0 scan-shift-c0 four-state-c0-rtl four-state-c0 equiv-c0
+
+check-pins-c0:
+	python3 scripts/check_pins.py --def $(C0_DEF) --reference $(C0_PIN_REFERENCE)
+
+# The b0 part is left out. It is a dry run of B0's limits on an A0 layout,
+# while C0's flow and sign-off work to those limits themselves.
+check-targets-c0:
+	python3 scripts/check_targets.py outline vt hold_buffers clock --def $(C0_DEF) \
+	  --sdc $(C0_SDC) --shift-sdc $(C0_SHIFT_SDC) --work $(C0_BUILD)/targets --platform $(PLATFORM_DIR)

@@ -127,6 +127,20 @@ def def_pin_north(text):
     return text[:pins + match.start()] + block + text[pins + match.end():], f"{match.group(1)} moved to the north edge"
 
 
+def def_pin_moved(text):
+    pins = text.index("\nPINS")
+    match = re.search(r"^\s*-\s+(mem_ret_data\S+)\s.*?;", text[pins:text.index("\nEND PINS")], re.MULTILINE | re.DOTALL)
+    if not match:
+        raise ValueError("no mem_ret_data pin")
+    block, count = re.subn(r"(PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                           lambda place: f"{place.group(1)} ( {int(place.group(2)) + 144} {place.group(3)} )",
+                           match.group(0))
+    if count != 1:
+        raise ValueError(f"{match.group(1)} is not placed")
+    return (text[:pins + match.start()] + block + text[pins + match.end():],
+            f"{match.group(1)} moved 0.144 um east along its edge")
+
+
 def def_broken_chain(text):
     nets = text.index("\nNETS")
     match = list(re.finditer(r"\(\s+(\S+)\s+SI\s+\)", text[nets:]))
@@ -251,6 +265,7 @@ CASES = [
     ("targets_clock_bypass", "def", def_clock_bypass, "targets clock", "FAIL  clk_tree"),
     ("targets_b0_weak_drivers", "def", def_weak_drivers, "targets b0", "FAIL  b0_touch"),
     ("b0_many_moved", "def", def_many_moved, "b0 touch", "FAIL  b0_touched"),
+    ("pins_moved", "def", def_pin_moved, "pins", "FAIL  pins"),
 ]
 
 
@@ -270,6 +285,8 @@ def command(check, netlist, layout, config, args, work):
     if check == "floorplan":
         return python + [str(SCRIPTS / "check_floorplan.py"), "--def", str(layout), "--config", str(config),
                          "--rtl", str(ROOT / "rtl"), "--platform", args.platform]
+    if check == "pins":
+        return python + [str(SCRIPTS / "check_pins.py"), "--def", str(layout), "--reference", str(args.def_path)]
     if check.startswith("b0 "):
         return python + [str(SCRIPTS / "check_b0.py"), *check.split()[1:], "--start", str(args.def_path),
                          "--def", str(layout), "--platform", args.platform]
