@@ -1,6 +1,6 @@
-RTL change 2 of C0: the slot table is clocked by groups of eight slots, each
-behind a clock gate that opens when a take, clear, fill or acceptance falls in
-the group, or in reset.
+RTL change 2 of C0: the slot table's lap, requested and filled are clocked by
+groups of eight slots, each behind a clock gate that opens when a take, fill
+or acceptance falls in the group. present keeps the free-running clock.
 
 --- rtl/pfb.sv
 +++ rtl/pfb.sv
@@ -22,21 +22,28 @@ the group, or in reset.
  
    input  logic             take,
    input  logic [8:0]       take_slot,
-@@ -112,23 +113,65 @@ module pfb_slots (
+@@ -112,6 +113,8 @@ module pfb_slots (
+     end
+   end
+ 
++  // present keeps the free-running clock, because its reset would put the
++  // late core reset input on the gates, which are clocked early.
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       present <= '0;
+@@ -120,15 +123,52 @@ module pfb_slots (
      end
    end
  
 -  always_ff @(posedge clk) begin
--    if (!rst_n) begin
--      present <= '0;
--    end else begin
--      present <= (present & ~clear_hit) | take_hit;
+-    requested <= (requested | request_hit) & ~take_hit;
+-    filled    <= (filled | fill_hit) & ~take_hit;
 +  // Clock gates
-+  // The table is clocked by groups of eight slots (40 registers a gate). A
-+  // group's gate opens when a take, clear, fill or acceptance falls in it, or
-+  // in reset, which are all the cases in which one of its registers loads a
-+  // new value. Each group decode reads the upper six bits of the same slot
-+  // numbers as the masks above.
++  // lap, requested and filled are clocked by groups of eight slots (32
++  // registers a gate). A group's gate opens when a take, fill or acceptance
++  // falls in it, which are all the cases in which one of these registers
++  // loads a new value. Each group decode reads the upper six bits of the same
++  // slot numbers as the masks above.
 +  localparam int GROUP_SLOTS = 8;
 +  localparam int GROUPS = 512 / GROUP_SLOTS;
 +
@@ -44,23 +51,18 @@ the group, or in reset.
 +
 +  always_comb begin
 +    group_enable = {GROUPS{take}} & (GROUPS'(1) << take_slot[8:3]);
-+    group_enable = group_enable | (GROUPS'(1) << clear_slot[8:3]);
 +    group_enable = group_enable | ({GROUPS{fill_valid}} & (GROUPS'(1) << fill_slot[8:3]));
 +    for (int k = 0; k < 4; k++) begin
 +      group_enable = group_enable | ({GROUPS{accept_ok[k]}} & (GROUPS'(1) << accept_tag[k][8:3]));
-     end
-+    group_enable = group_enable | {GROUPS{!rst_n}};
++    end
    end
  
 -  always_ff @(posedge clk) begin
--    requested <= (requested | request_hit) & ~take_hit;
--    filled    <= (filled | fill_hit) & ~take_hit;
--  end
-+  // Each group keeps its slots' registers behind its own gate.
+-    if (take) begin
+-      lap[take_slot] <= take_lap;
 +  for (genvar g = 0; g < GROUPS; g++) begin : g_group
 +    localparam int LOW = g * GROUP_SLOTS;
 +    logic                        group_clk;
-+    logic [GROUP_SLOTS-1:0]      group_present;
 +    logic [GROUP_SLOTS-1:0][1:0] group_lap;
 +    logic [GROUP_SLOTS-1:0]      group_requested;
 +    logic [GROUP_SLOTS-1:0]      group_filled;
@@ -73,17 +75,6 @@ the group, or in reset.
 +    );
 +
 +    always_ff @(posedge group_clk) begin
-+      if (!rst_n) begin
-+        group_present <= '0;
-+      end else begin
-+        group_present <= (group_present & ~clear_hit[LOW +: GROUP_SLOTS]) | take_hit[LOW +: GROUP_SLOTS];
-+      end
-+    end
- 
--  always_ff @(posedge clk) begin
--    if (take) begin
--      lap[take_slot] <= take_lap;
-+    always_ff @(posedge group_clk) begin
 +      group_requested <= (group_requested | request_hit[LOW +: GROUP_SLOTS]) & ~take_hit[LOW +: GROUP_SLOTS];
 +      group_filled    <= (group_filled | fill_hit[LOW +: GROUP_SLOTS]) & ~take_hit[LOW +: GROUP_SLOTS];
 +      for (int s = 0; s < GROUP_SLOTS; s++) begin
@@ -93,7 +84,6 @@ the group, or in reset.
 +      end
      end
 +
-+    assign present[LOW +: GROUP_SLOTS]   = group_present;
 +    assign lap[LOW +: GROUP_SLOTS]       = group_lap;
 +    assign requested[LOW +: GROUP_SLOTS] = group_requested;
 +    assign filled[LOW +: GROUP_SLOTS]    = group_filled;
