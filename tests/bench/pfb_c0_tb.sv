@@ -1,4 +1,4 @@
-// Extra bench of pfb: slot groups, acceptances and window rows under C0's clock gates
+// Extra bench of pfb: slot groups, acceptances and window rows under C0's clock gates, and picks around refresh gaps
 `timescale 1ns/1ps
 
 module pfb_c0_tb;
@@ -169,6 +169,23 @@ module pfb_c0_tb;
   int near_exit_permille = 150;
   int core_reset_left = 0;
 
+  // steady feed for the refresh run
+  bit feeding = 1'b0;
+  longint feed_from = 0;
+  longint feed_until = 0;
+  int feed_turn = 0;
+  int backlog_cap = 6;
+  int backlog [4];
+
+  // what each channel showed in this epoch
+  bit refresh_seen [4];
+  longint rise_edges [4][$];
+  longint fall_edges [4][$];
+  longint taken_edges [4][$];
+  longint presented_edges [4][$];
+  longint transfer_edges [4][$];
+  longint presented_for [longint];
+
   typedef struct {
     logic [10:0] tag;
     logic [511:0] data;
@@ -239,7 +256,15 @@ module pfb_c0_tb;
     foreach (shown_edge[c]) begin
       shown_edge[c] = -1;
       newest_presented[c] = -1;
+      backlog[c] = 0;
+      refresh_seen[c] = 1'b0;
+      rise_edges[c].delete();
+      fall_edges[c].delete();
+      taken_edges[c].delete();
+      presented_edges[c].delete();
+      transfer_edges[c].delete();
     end
+    presented_for.delete();
     return_before_valid = 1'b0;
     cell_now.kind = CELL_NONE;
     cell_next.kind = CELL_NONE;
@@ -262,6 +287,8 @@ module pfb_c0_tb;
     dec_presented[i] = 1'b0;
     dec_moved[i] = 1'b0;
     cnt_decisions++;
+    taken_edges[dec_data[1:0]].push_back(n);
+    backlog[dec_data[1:0]]++;
     sb.intake(i & 511, 2'(i >> 9), i, 1'b0);
   endfunction
 
@@ -279,6 +306,7 @@ module pfb_c0_tb;
     longint due;
     return_t r;
     cnt_fetches++;
+    transfer_edges[c].push_back(a);
     i = decision_of(last_tag[c], a);
     jedec[c].transfer(a, last_addr[c], shown_edge[c] == a - 1, timing);
     if (i < 0) begin
@@ -333,6 +361,9 @@ module pfb_c0_tb;
       fail($sformatf("edge %0d channel %0d: second request for tag 0x%03h", n, c, mem_tag[c]));
     dec_presented[i] = 1'b1;
     cnt_presented++;
+    presented_for[dec_edge[i]] = n;
+    presented_edges[c].push_back(n);
+    backlog[c]--;
     if (int'(dec_word[i][1:0]) != c)
       fail($sformatf("edge %0d: tag 0x%03h on channel %0d, decision channel %0d", n, mem_tag[c], c,
                      dec_word[i][1:0]));
@@ -357,6 +388,11 @@ module pfb_c0_tb;
       if (mem_valid[c] === 1'b1 && (!last_valid[c] || transferred[c]))
         on_presentation(c, n);
       jedec[c].refresh_level(n, mem_refresh[c], timing);
+      if (mem_refresh[c] === 1'b1 && !refresh_seen[c])
+        rise_edges[c].push_back(n);
+      if (mem_refresh[c] !== 1'b1 && refresh_seen[c])
+        fall_edges[c].push_back(n);
+      refresh_seen[c] = (mem_refresh[c] === 1'b1);
     end
     last_valid = mem_valid;
     for (int c = 0; c < 4; c++) begin
@@ -420,7 +456,13 @@ module pfb_c0_tb;
   // stimulus for the next edge
   function automatic void drive(longint n);
     int pick;
-    if (dec_plan.exists(n + 1)) begin
+    int turn;
+    if (feeding && n + 1 >= feed_from && n + 1 < feed_until) begin
+      turn = feed_turn % 4;
+      feed_turn++;
+      dec_valid = (backlog[turn] < backlog_cap);
+      dec_data = dec_valid ? word_for(turn) : '0;
+    end else if (dec_plan.exists(n + 1)) begin
       dec_valid = 1'b1;
       dec_data = dec_plan[n + 1];
       dec_plan.delete(n + 1);
@@ -530,7 +572,11 @@ module pfb_c0_tb;
   endtask
 
   task automatic start(int new_latency);
-    timing = short_timing();
+    start_with(new_latency, short_timing());
+  endtask
+
+  task automatic start_with(int new_latency, timing_t new_timing);
+    timing = new_timing;
     latency = new_latency;
     guard = 32;
     access(1'b1, A_LATENCY, latency);
@@ -605,6 +651,193 @@ module pfb_c0_tb;
     $display("NOTE epoch %0d: decisions %0d cells %0d errors %0d fetches %0d late accepts %0d written %0d late %0d stale %0d, all four channels at one edge %0d times",
              epoch, cnt_decisions, cnt_cells, cnt_errors, cnt_fetches, cnt_late_accepts, sb.written, sb.late,
              sb.stale, all_four);
+  endtask
+
+  task automatic wait_until(longint e);
+    while (edge_n < e)
+      @(posedge clk);
+  endtask
+
+  // refresh gaps and picks of one epoch
+  // A gap is T_RFC edges long and comes every T_REFI edges, and channel N's
+  // gap follows channel N - 1's by floor(T_REFI / 4).
+  function automatic void check_gaps();
+    int quarter;
+    bit found;
+    quarter = timing.t_refi / 4;
+    for (int c = 0; c < 4; c++) begin
+      for (int m = 0; m < rise_edges[c].size(); m++) begin
+        if (m < fall_edges[c].size() && fall_edges[c][m] - rise_edges[c][m] != timing.t_rfc)
+          fail($sformatf("channel %0d: memN_refresh high from edge %0d for %0d edges, T_RFC %0d", c,
+                         rise_edges[c][m], fall_edges[c][m] - rise_edges[c][m], timing.t_rfc));
+        if (m > 0 && rise_edges[c][m] - rise_edges[c][m - 1] != timing.t_refi)
+          fail($sformatf("channel %0d: gaps start at edges %0d and %0d, T_REFI %0d", c, rise_edges[c][m - 1],
+                         rise_edges[c][m], timing.t_refi));
+        if (c > 0 && rise_edges[c - 1].size() > 0 && rise_edges[c][m] - quarter >= rise_edges[c - 1][0]) begin
+          found = 1'b0;
+          for (int x = 0; x < rise_edges[c - 1].size(); x++)
+            if (rise_edges[c - 1][x] == rise_edges[c][m] - quarter)
+              found = 1'b1;
+          if (!found)
+            fail($sformatf("channel %0d: gap at edge %0d has no gap of channel %0d %0d edges before it", c,
+                           rise_edges[c][m], c - 1, quarter));
+        end
+      end
+    end
+  endfunction
+
+  // The channel picks nothing in cycles g - T_RC - 2 to g + T_RFC - 3 around
+  // a gap that starts at edge g.
+  function automatic bit closed_for_refresh(int c, longint k);
+    for (int m = 0; m < rise_edges[c].size(); m++)
+      if (k >= rise_edges[c][m] - timing.t_rc - 2 && k <= rise_edges[c][m] + timing.t_rfc - 3)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Oldest decision of channel c that is in the window at pick cycle k and
+  // inside its fetch guard, or -1. A decision taken at edge t can be picked
+  // from cycle t + 1, and one presented at edge p was picked in cycle p - 2.
+  function automatic longint oldest_eligible(int c, longint k, int first);
+    longint t;
+    for (int j = first; j < taken_edges[c].size(); j++) begin
+      t = taken_edges[c][j];
+      if (t + 1 > k)
+        return -1;
+      if (presented_for.exists(t) && presented_for[t] < k + 2)
+        continue;
+      if (k + 2 <= t + latency - guard)
+        return t;
+    end
+    return -1;
+  endfunction
+
+  int stop_at_limit [4];
+  int stop_before_limit [4];
+  int resume_at_once [4];
+
+  // After a transfer at edge a the channel rests in cycle a, then picks in the
+  // first open cycle k that finds an eligible entry, and presents the oldest
+  // one at edge k + 2. With the spacing registers at 4 or less nothing else
+  // holds it, so every request edge after edge from is predicted exactly.
+  function automatic void check_picks(longint from, longint to);
+    longint a;
+    longint predicted;
+    longint decision;
+    longint actual;
+    int next;
+    int first;
+    int checked;
+    for (int c = 0; c < 4; c++) begin
+      checked = 0;
+      stop_at_limit[c] = 0;
+      stop_before_limit[c] = 0;
+      resume_at_once[c] = 0;
+      next = 0;
+      first = 0;
+      for (int x = 0; x < transfer_edges[c].size(); x++) begin
+        a = transfer_edges[c][x];
+        if (a < from)
+          continue;
+        while (first < taken_edges[c].size() && presented_for.exists(taken_edges[c][first]) &&
+               presented_for[taken_edges[c][first]] <= a)
+          first++;
+
+        predicted = -1;
+        decision = -1;
+        for (longint k = a + 1; k + timing.t_rc + 2 <= to && predicted < 0; k++) begin
+          if (closed_for_refresh(c, k))
+            continue;
+          decision = oldest_eligible(c, k, first);
+          if (decision >= 0)
+            predicted = k + 2;
+        end
+        if (predicted < 0)
+          continue;
+
+        while (next < presented_edges[c].size() && presented_edges[c][next] <= a)
+          next++;
+        actual = next < presented_edges[c].size() ? presented_edges[c][next] : -1;
+        if (actual != predicted) begin
+          fail($sformatf("channel %0d: after the transfer at edge %0d the next request rises at edge %0d, expected %0d",
+                         c, a, actual, predicted));
+          continue;
+        end
+        checked++;
+        if (!presented_for.exists(decision) || presented_for[decision] != predicted)
+          fail($sformatf("channel %0d: the request at edge %0d is not for the oldest eligible decision (edge %0d)",
+                         c, predicted, decision));
+
+        for (int m = 0; m < rise_edges[c].size(); m++) begin
+          if (predicted - 2 == rise_edges[c][m] - timing.t_rc - 3)
+            stop_at_limit[c]++;
+          if (predicted == rise_edges[c][m] + timing.t_rfc) begin
+            resume_at_once[c]++;
+            if (a + 1 == rise_edges[c][m] - timing.t_rc - 2)
+              stop_before_limit[c]++;
+          end
+        end
+      end
+      $display("NOTE channel %0d: %0d request edges predicted, %0d gaps, last pick at the limit %0d times, held by it %0d times, resumed at the gap end %0d times",
+               c, checked, rise_edges[c].size(), stop_at_limit[c], stop_before_limit[c], resume_at_once[c]);
+      if (stop_at_limit[c] == 0 || stop_before_limit[c] == 0 || resume_at_once[c] < 2)
+        fail($sformatf("coverage: channel %0d did not meet its gaps at both sides of the pick limit", c));
+    end
+  endfunction
+
+  // one epoch of the refresh run
+  // Every channel keeps about backlog_cap entries waiting. Before each gap its
+  // ready is held low for a few edges, so that the transfer at the release
+  // sets the phase of its picks. The last pick before the gap then falls 0 to
+  // 3 cycles ahead of the limit, a different distance at each gap.
+  task automatic refresh_epoch(timing_t new_timing);
+    longint first_gap;
+    longint gap;
+    longint release_edge;
+    longint last_gap;
+    longint check_from;
+    int quarter;
+    start_with(480, new_timing);
+    expect_read(A_T_REFI, timing.t_refi, "T_REFI");
+    expect_read(A_T_RFC, timing.t_rfc, "T_RFC");
+    never_permille = 30;
+    late_permille = 10;
+    near_exit_permille = 20;
+    check_from = t0 + 1024 + 40;
+    feed_from = t0 + 1024 - 40;
+    feed_until = t0 + 1024 + 7 * timing.t_refi;
+    last_planned = feed_until;
+    feeding = 1'b1;
+
+    while (rise_edges[0].size() == 0 && edge_n < t0 + 1024 + timing.t_refi)
+      @(posedge clk);
+    if (rise_edges[0].size() == 0) begin
+      fail("channel 0 shows no refresh gap");
+      feeding = 1'b0;
+      return;
+    end
+    first_gap = rise_edges[0][0];
+    quarter = timing.t_refi / 4;
+    last_gap = first_gap;
+    for (int m = 0; m < 6; m++)
+      for (int c = 0; c < 4; c++) begin
+        gap = first_gap + m * timing.t_refi + c * quarter;
+        release_edge = gap - timing.t_rc - 16 - (m + c) % 4;
+        if (release_edge - 12 < check_from)
+          continue;
+        wait_until(release_edge - 10);
+        ready_hold_until[c] = release_edge;
+        last_gap = gap;
+      end
+
+    wait_until(last_gap + timing.t_rfc + 40);
+    feeding = 1'b0;
+    check_gaps();
+    check_picks(check_from, edge_n);
+    last_planned = edge_n;
+    final_check();
+    expect_read(8'h13, 0, "CNT_WINDOW_FULL");
+    expect_read(8'h14, 0, "CNT_GUARD_DROPS");
   endtask
 
   // runs
@@ -687,6 +920,24 @@ module pfb_c0_tb;
     final_check();
   endtask
 
+  // refresh: picks stop and resume around every gap at the exact cycle. The
+  // two settings differ in the parity of T_RFC, of T_REFI - T_RC and of
+  // T_REFI / 4.
+  task automatic run_refresh();
+    timing_t odd_gap;
+    timing_t even_gap;
+    odd_gap = short_timing();
+    odd_gap.t_rc = 3;
+    odd_gap.t_refi = 402;
+    odd_gap.t_rfc = 21;
+    even_gap = short_timing();
+    even_gap.t_refi = 438;
+    even_gap.t_rfc = 24;
+    refresh_epoch(odd_gap);
+    core_reset(16);
+    refresh_epoch(even_gap);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "groups";
@@ -713,6 +964,7 @@ module pfb_c0_tb;
       "groups": run_groups();
       "window": run_window();
       "reset": run_reset();
+      "refresh": run_refresh();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
