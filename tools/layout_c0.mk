@@ -4,4 +4,4 @@
 # laypnr's tree builder lets skew grow to a tenth of the period unless told.
 # C0's 200 or so added clock gates took it from A0's 35 ps to 65 ps, over the
 # specification's 60 ps, so the limit is set below that aim.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -max_skew 40
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -max_skew 50

@@ -1,4 +1,4 @@
-# Hand-off views of the A0 and B0 layouts, written by laypnr
+# Hand-off views of the A0, B0 and C0 layouts, written by laypnr
 
 VIEWS ?= build/views
 VIEWS_THREADS ?= 4
@@ -6,8 +6,8 @@ VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = func shift
 VIEWS_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
-# A0 is the flow's final layout, and B0 the ECO's. Each final database is
-# written by the same rule as the DEF.
+# A0 is the flow's final layout, B0 the ECO's, and C0 the final layout of C0's
+# own flow. Each final database is written by the same rule as the DEF.
 VIEWS_A0_DB ?= $(RESULTS)/6_final.odb
 VIEWS_A0_DEF ?= $(FINAL)/$(DESIGN).def
 VIEWS_A0_GDS ?= $(FINAL)/$(DESIGN).gds
@@ -22,6 +22,14 @@ VIEWS_B0_GDS ?= $(VIEWS_B0_BUILD)/final/$(DESIGN).gds
 VIEWS_B0_SDC_func ?= constraints/$(DESIGN)_b0_func.sdc
 VIEWS_B0_SDC_shift ?= constraints/$(DESIGN)_b0_shift.sdc
 VIEWS_B0_SDC_shift_model ?= constraints/$(DESIGN)_b0_shift_model.sdc
+
+VIEWS_C0_BUILD ?= build/$(DESIGN)_c0
+VIEWS_C0_DB ?= $(VIEWS_C0_BUILD)/results/asap7/$(DESIGN)/base/6_final.odb
+VIEWS_C0_DEF ?= $(VIEWS_C0_BUILD)/final/$(DESIGN).def
+VIEWS_C0_GDS ?= $(VIEWS_C0_BUILD)/final/$(DESIGN).gds
+VIEWS_C0_SDC_func ?= constraints/$(DESIGN)_c0_func.sdc
+VIEWS_C0_SDC_shift ?= constraints/$(DESIGN)_c0_shift.sdc
+VIEWS_C0_SDC_shift_model ?= constraints/$(DESIGN)_c0_shift_model.sdc
 
 # Liberty of one corner: every Vt flavour, then the SRAMs' typical view
 views_liberty = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
@@ -124,10 +132,17 @@ endef
 
 $(eval $(call views_revision,a0,A0))
 $(eval $(call views_revision,b0,B0))
+# C0's own sub-make reads this file too, where its results are the flow's own.
+ifneq ($(BUILD),$(VIEWS_C0_BUILD))
+$(eval $(call views_revision,c0,C0))
+endif
 
-.PHONY: views views-a0 views-b0 views-compare views-compare-a0 views-compare-b0 views-rtl views-equiv
-views: views-a0 views-b0 views-compare views-rtl views-equiv
-views-compare: views-compare-a0 views-compare-b0
+.PHONY: views views-a0 views-b0 views-c0 views-compare views-compare-a0 views-compare-b0 views-compare-c0 \
+  views-rtl views-rtl-c0 views-equiv views-equiv-c0
+views: views-a0 views-b0 views-c0 views-compare views-rtl views-equiv
+views-compare: views-compare-a0 views-compare-b0 views-compare-c0
+views-rtl: views-rtl-c0
+views-equiv: views-equiv-c0
 
 # The patched RTL for the chip team's simulations, and beside each netlist
 # the run that proved the two equal: eqcheck for A0, and for B0, on which
@@ -145,3 +160,39 @@ views-equiv: equiv
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); check = report["checks"]["rtl"]; \
 	  print("sign-off", report["name"], "rtl", check["status"]); [print(item["text"]) for item in check["items"]]; \
 	  sys.exit(check["status"] != "pass")' build/signoff/$(DESIGN)_b0/report.json > $(VIEWS)/b0/equiv.txt
+
+# C0's layout, RTL and eqcheck run
+# Only the c0 sub-make writes C0's layout, so views of C0's own build folder
+# call it first. The recipe that does nothing makes make look at the files
+# again afterwards, so the views are written again only when the layout changed.
+# Views of another folder take its layout as it is, and take the eqcheck run
+# found there, which must then name that folder's netlist and be newer than it.
+VIEWS_C0_EQUIV ?= $(VIEWS_C0_BUILD)/equiv
+VIEWS_C0_NETLIST = $(VIEWS_C0_BUILD)/results/asap7/$(DESIGN)/base/6_final.v
+
+# C0's own sub-make builds these files itself, so there the rule is left out.
+ifeq ($(VIEWS_C0_BUILD),build/$(DESIGN)_c0)
+ifneq ($(BUILD),$(VIEWS_C0_BUILD))
+$(VIEWS_C0_DEF) $(VIEWS_C0_GDS): c0
+	@true
+
+views-equiv-c0: equiv-c0
+endif
+endif
+
+views-rtl-c0: $(RTL_C0)
+	rm -rf $(VIEWS)/c0/rtl
+	mkdir -p $(VIEWS)/c0/rtl
+	cp $(RTL_C0) $(VIEWS)/c0/rtl/
+
+views-equiv-c0:
+	mkdir -p $(VIEWS)/c0
+	rm -f $(VIEWS)/c0/equiv.txt
+	@test -f $(VIEWS_C0_EQUIV)/equiv.log || (echo "views: no eqcheck run in $(VIEWS_C0_EQUIV)"; exit 1)
+	@grep -qxF "netlist $(VIEWS_C0_NETLIST)" $(VIEWS_C0_EQUIV)/netlist.txt \
+	  || (echo "views: the run in $(VIEWS_C0_EQUIV) is not of $(VIEWS_C0_NETLIST)"; exit 1)
+	@test $(VIEWS_C0_EQUIV)/equiv.log -nt $(VIEWS_C0_NETLIST) \
+	  || (echo "views: the run in $(VIEWS_C0_EQUIV) is older than $(VIEWS_C0_NETLIST)"; exit 1)
+	{ cat $(VIEWS_C0_EQUIV)/netlist.txt; grep -E "Verdict" $(VIEWS_C0_EQUIV)/equiv.log; } > $(VIEWS)/c0/equiv.txt.new
+	grep -q "Verdict: EQUIVALENT" $(VIEWS)/c0/equiv.txt.new
+	mv $(VIEWS)/c0/equiv.txt.new $(VIEWS)/c0/equiv.txt
