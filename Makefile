@@ -136,7 +136,7 @@ $(RTL_ECO) &: $(RTL) $(RTL_ECO_PATCH)
 
 # C0's RTL
 # C0 is the patched RTL with the power changes of eco/c0_*.patch, applied in
-# their order. rtl-c0-steps keeps the RTL after each change, for the
+# their order. Each step's RTL is kept in its own folder, for the
 # equivalence proof of each step.
 RTL_C0_DIR := build/rtl_c0
 RTL_C0_PATCHES := $(sort $(wildcard eco/c0_*.patch))
@@ -145,7 +145,15 @@ RTL_C0 := $(patsubst rtl/%,$(RTL_C0_DIR)/%,$(RTL))
 .PHONY: rtl-c0
 rtl-c0: $(RTL_C0)
 
-$(RTL_C0) &: $(RTL_ECO) $(RTL_C0_PATCHES)
+# The list of patches is kept in a file, so that a patch taken out also
+# rebuilds the RTL.
+RTL_C0_LIST := build/rtl_c0.patches
+
+$(RTL_C0_LIST): FORCE
+	@mkdir -p $(@D)
+	@echo "$(RTL_C0_PATCHES)" | cmp -s - $@ || echo "$(RTL_C0_PATCHES)" > $@
+
+$(RTL_C0) &: $(RTL_ECO) $(RTL_C0_PATCHES) $(RTL_C0_LIST)
 	rm -rf $(RTL_C0_DIR).new
 	mkdir -p $(RTL_C0_DIR).new/step0
 	cp $(RTL_ECO) $(RTL_C0_DIR).new/step0/

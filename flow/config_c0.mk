@@ -34,9 +34,10 @@ include $(PFB_ROOT)/tools/layout_c0.mk
 export HOLD_SLACK_MARGIN = 2
 
 # routing
-# Setup slack beyond what the routed layout needs goes to smaller and slower
-# cells on the paths that have it, after the repairs on global routes.
-export RECOVER_POWER = 100
+# Setup slack beyond 10 ps goes to smaller and slower cells on the paths that
+# have it, after the repairs on global routes.
+export POST_GLOBAL_ROUTE_TCL = $(PFB_FLOW)/route_recover.tcl
+export PFB_RECOVER_SETUP_MARGIN = 10
 
 # The routed layout gets a last setup and hold repair on extracted wires.
 export POST_DETAIL_ROUTE_TCL = $(PFB_ROOT)/tools/route_repair.tcl

@@ -15,7 +15,19 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 read_liberty $lib_dir/fakeram_256x64.lib
 
 read_db $::env(ESTIMATE_DB)
-read_sdc $::env(ESTIMATE_SDC)
+# The stage's SDC names the slow library in its driving cells, which are left
+# out: the ports' drivers barely change the cells' power.
+set sdc_in [open $::env(ESTIMATE_SDC)]
+set sdc_copy $::env(ESTIMATE_OUT).sdc
+set sdc_out [open $sdc_copy w]
+while {[gets $sdc_in line] >= 0} {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_in
+close $sdc_out
+read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

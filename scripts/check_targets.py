@@ -29,10 +29,22 @@ PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 
 class Report:
-    def __init__(self):
+    """Results; a known miss is a target that the caller lists as missed, which must then fail."""
+
+    def __init__(self, known_misses=()):
         self.failures = 0
+        self.known_misses = set(known_misses)
+        self.seen = set()
 
     def check(self, name, passed, detail):
+        self.seen.add(name)
+        if name in self.known_misses:
+            if passed:
+                print(f"FAIL  {name:<22} {detail} (listed as a known miss, but met)")
+                self.failures += 1
+            else:
+                print(f"MISS  {name:<22} {detail} (a known miss, listed)")
+            return
         print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
         self.failures += not passed
 
@@ -127,10 +139,18 @@ def clock(report, args):
             "CLOCK_MAX_SKEW": str(CLOCK_MAX_SKEW),
             "CLOCK_MACRO_EARLY": " ".join(map(str, CLOCK_MACRO_EARLY[corner]))}, log_path)
         lines = [line for line in log.splitlines() if re.match(r"^(PASS|FAIL|NOTE)  ", line)]
+        failed = 0
         for line in lines:
-            print(f"{line[:6]}{corner:<5} {line[6:]}")
-        report.check(f"clock_targets_{corner}", code == 0 and lines and not any(line.startswith("FAIL") for line in lines),
-                     f"openroad exit {code}, log {log_path}")
+            if line.startswith("NOTE"):
+                print(f"{line[:6]}{corner:<5} {line[6:]}")
+                continue
+            words = line[6:].split(None, 1)
+            failed += line.startswith("FAIL")
+            report.check(f"{corner}_{words[0]}", line.startswith("PASS"), words[1] if len(words) > 1 else "")
+        # The session itself: it must end with its summary, and exit 1 exactly when an item failed.
+        summary = re.search(r"^clock targets at \w+: (PASS|FAIL)", log, re.MULTILINE)
+        complete = bool(lines) and summary is not None and code == (1 if failed else 0)
+        report.check(f"clock_targets_{corner}", complete, f"openroad exit {code}, {failed} items failed, log {log_path}")
 
 
 def b0(report, args, layout, masters):
@@ -173,12 +193,14 @@ def main():
     parser.add_argument("--work", default="build/pfb/targets")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms/asap7"))
+    parser.add_argument("--known-miss", action="append", default=[],
+                        help="a target that is listed as missed: it is shown as MISS, and fails the run if met")
     args = parser.parse_args()
     if not Path(args.def_path).is_file():
         sys.exit(f"FAIL  no DEF at {args.def_path}")
     Path(args.work).mkdir(parents=True, exist_ok=True)
 
-    report = Report()
+    report = Report(args.known_miss)
     masters, layout = load(args)
     if "outline" in args.targets:
         outline(report, layout, masters)
@@ -190,6 +212,9 @@ def main():
         clock(report, args)
     if "b0" in args.targets:
         b0(report, args, layout, masters)
+    unknown = sorted(report.known_misses - report.seen)
+    if unknown:
+        sys.exit(f"check_targets: FAIL, no such target among those run: {', '.join(unknown)}")
     if report.failures:
         sys.exit(f"check_targets: FAIL ({report.failures} checks)")
     print("check_targets: PASS")

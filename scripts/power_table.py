@@ -26,7 +26,7 @@ LOGIC = re.compile(r"^(AND\d|NAND\d|OR\d|NOR\d|XOR\d|XNOR\d|AO\d+|OA\d+|AOI\d+|O
 # buffer or inverter outside the clock and scan-enable trees must have a
 # synthesized name (_N_ or a hierarchical one).
 HOLD = re.compile(r"^hold\d+$")
-REPAIR = re.compile(r"^(rebuffer|load_slew|remap|input|output)\d+$")
+REPAIR = re.compile(r"^(rebuffer|load_slew|remap|input|output|wire)\d+$")
 SYNTHESIZED = re.compile(r"^(_\d+_$|.*\.)")
 CLOCK_TREE_NAMES = re.compile(r"^(clkbuf_|sram_clock_(head|delay|leaf)\d)")
 SCAN_TREE_NAMES = re.compile(r"^scan_en_tree_")
