@@ -144,3 +144,67 @@ from a second reading of the plan and the requirements.
        512 cycles.
      - Valid/ready rule checked in every run; ``random`` (ready held low past
        the exit)
+
+C0 plan review
+--------------
+
+The C0 plan and its limits were read against the requirements and the
+released project before C0's changes were made. Its findings are numbered on
+their own, C1 to C5 of the C0 plan review, and each is covered as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The power bound could be met without saving any power that counts:
+       the fakeram Liberty charges clock energy at every edge, so gating the
+       macro clocks, a power corner of SS or a window in the configuration
+       would all lower ``power_mw``.
+     - high
+     - The goal bounds ``power_mw - macro_power_mw``, the standard cells, and
+       the locked limits fix the whole ``test=workload`` run, mode ``func``
+       and corner TT, with a goal on ``workload_ns`` that rules out a window.
+     - C0's sign-off power run and goals (run record c0), and the power table
+       and breakdown with C0 beside B0 by the same groups and units
+   * - C2
+     - A proof of C0 against release 1.0.1's patched RTL cannot decide, since
+       the reset opening the bank timers' gate agrees with it only through an
+       invariant.
+     - high
+     - The reference is the patched RTL plus that change (step 1). The
+       gating is proved against it a step at a time, and a change that rests
+       on an argument is argued in the specification and backed by tests.
+     - The step proofs (``make equiv-c0-steps``), C0's netlist against C0's
+       RTL (``make equiv-c0``), and the specification's C0 changes table
+   * - C3
+     - Some of the ranked levers were built already or save little on the
+       workload, and a stage on the return path would move ``cell_error`` by a
+       cycle.
+     - high
+     - Levers are taken from the breakdown by unit, flop class and tree, and
+       no stage is added on a path that the ports see.
+     - The B0 breakdown before any change, the specification's C0 plan, and
+       each fix's measured saving in run record c0
+   * - C4
+     - With ``tb/`` locked, C0's new enables go untested, and the four-state
+       gaps (a register-port reset, other latencies, ``cell_desc`` and
+       ``cell_data``) cannot be closed inside ``tb/``.
+     - medium
+     - An extra bench for C0's enables and a second four-state stimulus,
+       both outside ``tb/``; C0's design file keeps A0's bench table.
+     - The extra bench's runs in C0's sign-off (``groups``, ``window``,
+       ``reset``, ``refresh``), the mutants there (28 of 30, control 19 of 20),
+       and the second four-state stimulus on C0's RTL and netlist
+       (``make four-state-more-c0-rtl four-state-more-c0``)
+   * - C5
+     - A third full flow in CI pushes it further past the 30-minute aim.
+     - medium
+     - CI's time is measured before and after C0, and what moves from CI to
+       ``make signoff`` is stated with its reason.
+     - CI's measured times in run record c0 and the README

@@ -347,8 +347,8 @@ those gates during the core reset, and its netlist passes the same check.
 Views
 -----
 
-``make views`` writes the hand-off views of each revision into
-``build/views/``.
+``make views`` writes the hand-off views of A0, B0 and C0 into
+``build/views/``, one folder for each revision.
 
 .. list-table::
    :header-rows: 1
@@ -373,11 +373,12 @@ Views
    * - SDC
      - the block's constraints, one file per mode (functional and scan shift)
    * - RTL
-     - the patched RTL, in ``build/views/rtl`` (see RTL for simulation)
+     - the patched RTL, in ``build/views/rtl`` (see RTL for simulation), and
+       C0's own RTL in ``build/views/c0/rtl``
    * - Equivalence
      - ``equiv.txt`` beside each netlist: the equivalence check's verdict for
-       A0, and for B0 the sign-off command's RTL check of the last
-       ``make signoff``
+       A0 and C0, where C0's netlist is proved against C0's own RTL, and for
+       B0 the sign-off command's RTL check of the last ``make signoff``
 
 The top times scan shift with the scan shift models, and the functional mode
 with the functional ones. Both sets are written without the SDC's driving
@@ -385,20 +386,21 @@ cells, so the top puts its own drivers on the ports. The models leave out the
 clock uncertainty, and their delay arcs leave out the derate, so the top
 applies both in its own SDC.
 
-The scan shift SDC holds ``scan_en`` at 1, which would leave it out of a
-model. The scan shift models are therefore written from a model SDC of each
-revision (``pfb_shift_model.sdc`` and ``pfb_b0_shift_model.sdc``). It reads
-the scan shift SDC, frees ``scan_en``, gives it the same input delays against
-``reg_clk`` as against ``clk``, and declares the paths that it launches on one
-clock false at the other clock's flip-flops. Besides the ``scan_in`` and
-``scan_out`` arcs, the models then carry the setup and hold of ``scan_en``
-against both ``clk`` and ``reg_clk`` at the 10 ns shift clocks, which the top
-needs to time the change between shift and capture. The top should time
-``scan_en`` against each clock in the same way, and not as a crossing between
-them. The hold of ``scan_en`` against ``reg_clk`` is negative, because
-``scan_en`` reaches those flip-flops through a deeper buffer tree than the
-clock does. The SDC view stays the scan shift SDC itself, and the functional
-models have no arc on ``scan_en``, since the functional SDC holds it at 0.
+The scan shift SDC holds ``scan_en`` at 1, which would leave it out of a model.
+The scan shift models are therefore written from a model SDC of each revision
+(``pfb_shift_model.sdc``, ``pfb_b0_shift_model.sdc`` and
+``pfb_c0_shift_model.sdc``). It reads the scan shift SDC, frees ``scan_en``,
+gives it the same input delays against ``reg_clk`` as against ``clk``, and
+declares the paths that it launches on one clock false at the other clock's
+flip-flops. Besides the ``scan_in`` and ``scan_out`` arcs, the models then
+carry the setup and hold of ``scan_en`` against both ``clk`` and ``reg_clk`` at
+the 10 ns shift clocks, which the top needs to time the change between shift
+and capture. The top should time ``scan_en`` against each clock in the same
+way, and not as a crossing between them. The hold of ``scan_en`` against
+``reg_clk`` is negative, because ``scan_en`` reaches those flip-flops through a
+deeper buffer tree than the clock does. The SDC view stays the scan shift SDC
+itself, and the functional models have no arc on ``scan_en``, since the
+functional SDC holds it at 0.
 
 The macros have a typical-only timing view, so every figure that rests on them
 is an estimate.
@@ -442,3 +444,46 @@ differ, and the top must be timed again with them.
 
 The B0 dry run's count of instances to touch, and the state of B0, are
 recorded in the README and the run records.
+
+C0
+--
+
+C0 is a drop-in for A0 and B0. It has A0's die, the same LEF pins at the same
+positions, layers and shapes, the same rows and the same M8 and M9 straps, so
+the bump sites and the top's floorplan take it unchanged. The pin check of
+``make check-c0`` compares its DEF with A0's on all of these. Its netlist
+differs from A0's and B0's, so the top must be timed again with C0's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - B0
+     - C0
+   * - Hold uncertainty, maximum transition
+     - 10 ps, 90 ps everywhere
+     - the same, met by C0's own flow
+   * - Standard-cell power at TT on the workload
+     - 33.5 mW
+     - 27.6 mW
+   * - Block power for the chip's budget, macros at the specification's
+       figures
+     - 93.5 mW
+     - 87.6 mW
+   * - Database
+     - A0's routed database after the ECO
+     - the full flow from C0's RTL
+   * - RTL for simulation
+     - ``build/views/rtl`` (the patched RTL)
+     - ``build/views/c0/rtl`` (C0's RTL)
+
+For the chip's power budget, take 87.6 mW for C0: 27.6 mW in the standard
+cells, from the sign-off power run of C0 (run record c0), and 60 mW for the
+macros. C0's standard cells miss their own bound of 26.83 mW by 0.8 mW, which
+C0's sign-off lists as pending.
+
+C0's Liberty views are written by the same rules from C0's own layout, with
+the same ports and the same kinds of arcs. Their delays, setup and hold
+figures, pin capacitances and leakage come from C0's netlist and tree, which
+are new, so they were not compared with A0's figure by figure. Take every
+figure from C0's own views, and none from A0's or B0's.

@@ -448,3 +448,189 @@ the unchanged A0 layout of the d80-4 flow found no hold miss in either mode at
 any corner (worst +0.5 ps at FF) and 8 pins between 90 and 107 ps at SS, so B0
 has a few dozen instances to touch and the margins stay as they are. Larger
 margins would only add A0 buffers for misses that B0 does not have.
+
+C0 power recovery
+-----------------
+
+C0 is a full-layer revision of ``pfb`` whose standard cells must draw at most
+26.83 mW at TT on the workload, a fifth below release 1.0.1's 33.54 mW. It
+keeps A0's die, pins and bump sites, the ports cycle for cycle at 1.1 GHz,
+``WINDOW_DEPTH`` 80, the eighteen macros, the modes, the sixteen scan chains and
+the early macro tap, and it meets B0's limits (10 ps of hold uncertainty, 90 ps
+transition everywhere) in its own flow from the first placement. The macros are
+left out of the bound, since the fakeram Liberty charges their clock energy at
+every edge whether or not they are enabled.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown of release 1.0.1's B0 power run (record Standard-cell power by
+unit, clocking and repair tree) shows where the 33.54 mW go. Flip-flops draw
+14.25 mW, nearly all of it at their clock pins. The 5,551 flops whose clock
+runs at every edge take 8.09 mW of that and 4.09 mW of the clock tree, while
+their outputs toggle 0.094 times a cycle on average. Among them, the slot
+table's ``lap``, ``requested``, ``filled`` and ``present`` (2,560 flops, 3.15 mW)
+hold for all but a few edges in a thousand. The window's row matrix has a single
+gate for its 6,320 flops, open 39% of the time (3.02 mW). The return's arrival
+data register loads the port's bus at every edge, and its 0.5 toggles a cycle
+reach the D pins of the eight queue entries (1.15 and 1.51 mW). The repair
+buffers draw 9.77 mW. A third of that is the write data bus of the buffer
+macros, 512 trees to eight macros each, 257 um across.
+
+The workload offers a decision in nearly every cycle, so the intake, the
+window's pick and the exit are busy. The fixes therefore go after registers
+that hold, and they keep every path that the ports see as it is.
+
+The plan
+~~~~~~~~
+
+Each fix below is taken from the breakdown. The table gives the saving that
+was expected when it was planned, the margin it costs, and the saving measured
+on the routed layouts (run record c0). The plan adds up to 8.0 mW, against
+the 6.7 mW needed, and holding B0's transition limit from the first placement
+was expected to cost about 1 mW of repair buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 31 10 20 12
+
+   * - Fix
+     - Cause in the breakdown
+     - Expected (mW)
+     - Margin it costs
+     - Measured (mW)
+   * - Slot table gated by groups of eight slots (``lap``, ``requested``,
+       ``filled``, then ``present``)
+     - 2,560 flops at 2 clock toggles a cycle, holding almost always
+     - 2.9
+     - an enable path to gates clocked about 90 ps early
+     - 3.01
+   * - Row matrix gated by segments (one gate for each row's upper and lower
+       part of eight registers or more)
+     - 6,320 flops behind one gate open 39% of the time
+     - 2.3
+     - the same, on the insert's clear terms
+     - 2.27
+   * - Arrival data held while no return arrives
+     - 0.5 toggles a cycle at 512 flops and at 4,096 entry D pins
+     - 1.5
+     - ``mem_ret_valid`` selects 512 multiplexers
+     - 1.02
+   * - Timing constants of the bank timers loaded only after a write of the
+       timing registers
+     - 444 flops at 2 clock toggles a cycle whose value never changes on the
+       workload
+     - 0.7
+     - none
+     - 0.59
+   * - Hold margin of the flow from 5 to 2 ps, over B0's 10 ps uncertainty
+     - 6,161 hold buffers (1.17 mW), sized for A0's 5 ps uncertainty plus B0's
+       margin
+     - 0.6
+     - 3 ps less hold margin to sign-off's parasitics
+     - 0.63
+   * - The clock tree behind the new gates
+     - 4.09 mW of tree for the free-running flops
+     - 
+     - 
+     - 1.22
+
+The repair buffers went the other way. Holding every net to 90 ps from the
+first placement took 43,000 repair buffers at 12.45 mW in the layout of record,
+2.68 mW more than B0's, where the A0 flow repaired to 96 ps and the ECO then
+fixed the one net that sign-off found above 90 ps. Keeping the placer's trial
+buffers made it worse (29.45 mW in an earlier trial, against 28.40 mW in run
+c0-k0 with the same RTL and none kept), and with timing-driven placement off,
+setup repair at placement took 31,000 buffers. The net result
+is 27.62 mW, 0.79 mW over the goal, which stays open as the pending item of
+C0's sign-off.
+
+Two more fixes were tried and set aside. The arrival register behind clock
+gates saved 0.30 mW at its flip-flops, but its clock then came later than the
+port budgets' reference, and the 512 ``mem_ret_data`` inputs took 0.6 to
+1.0 mW more hold buffers. The exit's ``cell_data`` behind gates that open when
+a cell leaves and at the edge after (0.4 mW expected) was built only in a
+layout whose tighter skew limit also made it miss setup, and it is left for a
+later revision.
+
+Setup margin
+~~~~~~~~~~~~
+
+The layout of record has +17.2 ps of setup slack at SS, against A0's
++43.0 ps, so C0 gives up 25.8 ps. It buys nothing measurable: the earlier
+layouts with the same function had +40 to +45 ps and drew 0.5 to 0.8 mW more,
+but their difference lies in the placement draw and not in a setting that
+traded slack for power. The power recovery on global routes, which would
+trade it, had nothing to give, because the slack there was under its 10 ps
+margin.
+
+The changes
+~~~~~~~~~~~
+
+C0's RTL is release 1.0.1's patched RTL with six changes, applied in order by
+``make rtl-c0`` from ``eco/c0_*.patch``. Every step keeps the RTL of the step
+before it, so that each can be checked on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Step
+     - Change
+     - Why no output can differ
+   * - 1
+     - The core reset opens the bank timers' clock gate.
+     - It is B0's function, which the sign-off rtl check accepted. The timers
+       reset through that gate, so without it they kept their counts from an
+       unknown start. This step is the reference of the proofs below.
+   * - 2
+     - ``lap``, ``requested`` and ``filled`` are clocked by 64 gates, one for
+       each group of eight slots, opened by a take, fill or acceptance in the
+       group.
+     - Every edge at which one of them loads a new value opens its gate, so
+       every register keeps the value it had. Proved by the equivalence
+       checker against step 1, with clock gates read as enables, on a top
+       where the other units are black boxes.
+   * - 3
+     - Each segment of the row matrix gets its own gate, opened when its entry
+       is inserted or when an insert clears one of its set bits.
+     - The same kind of change, proved against step 2.
+   * - 4
+     - The arrival data register loads only when ``mem_ret_valid`` is high,
+       by a multiplexer in front of each flip-flop.
+     - Only the queue entries read it, and an entry loads it only at the edge
+       after a valid return, when the register holds that return's data. The
+       register may hold an old return while none arrives, which nothing
+       reads. This is argued here and backed by the locked testbench, the
+       model's comparisons and the four-state check, since the register's
+       value does change.
+   * - 5
+     - ``present`` joins the slot groups' gates, which now also open on the
+       exit's clear and on ``present_stale``, the core reset registered.
+     - The reset reaches the gates an edge late, so ``present`` may keep old
+       bits for one edge after the reset's first edge. ``present_stale`` is
+       high in exactly that edge, and every reader of ``present`` (the exit
+       and return lookups and the idle flag) then sees the table empty, as it
+       is without the gates. At the next edge the gates are open and the bits
+       are replaced. Argued here, and backed like step 4, by the bench's core
+       resets with every slot present and the four-state check.
+
+   * - 6
+     - The bank timers' values derived from the timing registers (reload
+       values and refresh schedule constants, 111 flip-flops a channel) are
+       clocked by one gate a channel, opened by ``timing_load``, a register
+       of the register block that is high for the edge after a write or reset
+       of ``T_RC``, ``T_RRD_S``, ``T_RRD_L``, ``T_FAW``, ``T_REFI`` or
+       ``T_RFC``.
+     - Their inputs are the timing registers alone, which change only at such
+       an edge, so at every other edge the value loaded would equal the one
+       held. After the first reset both versions hold the same values at
+       every edge. The equivalence checker gave no answer on this step within
+       its budget, so it is argued here, and the bench's refresh run checks
+       every request edge around the gaps at two timing settings.
+
+The enables of steps 2, 3, 5 and 6 stay off the paths that the ports see, and
+no stage is added anywhere, so no return, request or cell moves by a cycle.
+Step 5 takes the reset an edge late because the ``rst_n`` input, with its
+360 ps outside, reached the slot gates 37 ps late in a first layout where it
+went to their enables directly.
