@@ -155,6 +155,47 @@ decided.
      - as c4
      - 0
      - 65.7%
+   * - c0-k0
+     - 80
+     - final: C0 steps 1 to 4, no trial buffers kept by the placer
+     - 132,954
+     - +44.7 (sign-off)
+     - 0
+     - 3.8 at FF (sign-off)
+     - 307 after repair
+     - 0
+     - 68.9%
+   * - c0-5
+     - 80
+     - final: arrival data gated, ``present`` gated with the reset
+     - 133,732
+     - -77.8 (sign-off)
+     - -1,216
+     - -2.0 at FF (sign-off)
+     - 
+     - 0
+     - 
+   * - c0-6
+     - 80
+     - final: the reset taken an edge late, routed repair
+     - 135,963
+     - +40.2 (sign-off)
+     - 0
+     - 7.3 at FF (sign-off)
+     - 350 after repair
+     - 0
+     - 69.2%
+   * - c0-8
+     - 80
+     - final: arrival data by multiplexer, the timing constants' gate;
+       C0's layout of record, whole sign-off
+     - 138,703
+     - +17.2 (sign-off)
+     - 0
+     - 19.2 / 5.0 (sign-off)
+     - 259 after repair
+     - 0
+     - 69.7%
 
 The routed picture ``pfb_final.png`` is made by ``flow/picture.tcl`` from the
 final DEF of c5 in the sign-off run (``make`` writes it to
@@ -192,3 +233,7 @@ Records
 - :doc:`signoff-1.0.1-rc1` the first ``make signoff`` of release 1.0.1,
   superseded since B0's reset ECO then cut its setup slack to +9.5 ps
 - :doc:`signoff-1.0.1` ``make signoff`` of release 1.0.1 from a clean clone
+- :doc:`power_breakdown` the standard-cell power by unit, clocking and repair
+  tree, B0 and C0
+- :doc:`c0` the C0 power-recovery layouts, what each fix saved, and C0's
+  sign-off

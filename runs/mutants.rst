@@ -159,3 +159,28 @@ rests (seen in the simulator), so now every bank of every channel gets a burst
 of its own. The whole testbench (twelve runs) took 7.2 s in Verilator, run one
 after another outside the sign-off command, within its budget of 40 s, which
 stays as it was.
+
+C0
+--
+
+On C0's RTL the sign-off command draws its own mutants (run record c0). The
+first draw left two survivors in the bank timers' refresh constants:
+``stop_before[0]`` of channel 1 inverted and ``resume_before[0]`` of channel 3
+stuck at 1, each of which moves a stop or a resume around a refresh gap by
+one cycle. C0's extra bench got a ``refresh`` run for them, which sets two
+timing settings whose low bits differ in parity (``T_RC`` 3 and 4, ``T_REFI``
+402 and 438, ``T_RFC`` 21 and 24), holds each channel's ``memN_ready`` low
+before its gaps so that the last pick falls 0 to 3 cycles before the limit,
+and predicts every request edge from the interface's rules (about 2,100 an
+epoch). It fails on both mutants, at every seed from 1 to 12, and passes on
+C0's RTL. The draw then caught 28 of 30 over all modules and 19 of 20 in the
+control logic.
+
+Three survive. Two are the A0 survivors above in the same RTL (the register
+port's recovery flag, and the return bus select while idle). The third inverts
+the clock at the pin of the window matrix's shared gate, so that the short
+row segments next to the diagonal's ends load half a cycle early. Their only
+reader is an entry's pick, through its candidate flag, which is 0 in that half
+cycle for both the entry being inserted and the column that the insert
+clears. A lock-step copy of C0's RTL with and without the mutant showed no
+difference at any output in all twelve locked runs and the four extra runs.
