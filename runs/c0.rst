@@ -174,12 +174,10 @@ the window's candidate flags (0.46 mW).
 Sign-off of c0-8
 ----------------
 
-A whole sign-off run of ``signoff/pfb_c0.toml --record`` on c0-8 began at
-15:02 UTC, with the power goal on the pending list. When this record was
-written, 65 minutes in and with CI's runs beside it, it had passed every
-check below, and its last checks (exceptions, clocks, constrained, sdc, goals
-and record) were still running, so its verdict and its rows of
-``runs/signoff.csv`` are not part of this record:
+A whole sign-off run of ``signoff/pfb_c0.toml --record`` on c0-8, from
+15:02 to 16:29 UTC (87 minutes, with CI's runs beside it), with the power goal
+on the pending list. Every check passed but the goal ``cell_power_mw``, which
+is open, and the run wrote C0's 18 rows of ``runs/signoff.csv``:
 
 ::
 
@@ -209,14 +207,24 @@ and record) were still running, so its verdict and its rows of
     PASS  drc          3 of 3 items passed, 3324 s
     PASS  routing      6 of 6 items passed, 3429 s
     PASS  ir           2 of 2 items passed, 3523 s
+    PASS  exceptions   3 of 3 items passed, 5200 s
+    PASS  constrained  19 of 19 items passed, 5202 s
+    PASS  clocks       16 of 16 items passed, 5202 s
+    PASS  sdc          23 of 23 items passed, 5205 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        4 of 5 items passed, 0 s
+            fail cell_power_mw: 27.624 (at most 26.83) [open: ...]
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN pfb_c0 (not signed off): 27 passed; open: goals; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
 
-The power check's figures are those of an earlier sign-off run of the same
-layout with ``--only power,goals,slack,electrical``: ``cell_power_mw`` 27.62,
-``power_mw`` 143.48 (the macros at their Liberty power plus the
-specification's figures), setup at SS +17.2 ps in the functional mode and
-+234.3 ps in shift, hold +5.0 ps at FF and +19.2 ps at SS, and the goal
-``cell_power_mw`` failed at 27.624 against 26.83. The static drop is 11.8 mV
-on VDD (1.69%) and 10.0 mV on VSS (1.43%). The mutant check caught 28 of 30
+Its figures are ``cell_power_mw`` 27.62, ``power_mw`` 143.48 (the macros at
+their Liberty power plus the specification's figures), setup at SS +17.2 ps
+in the functional mode and +234.3 ps in shift, hold +5.0 ps at FF and
++19.2 ps at SS, and 80,364 synthesized cells, the same as an earlier run of
+the same layout with ``--only power,goals,slack,electrical``. The static drop
+is 11.8 mV on VDD (1.69%) and 10.0 mV on VSS (1.43%). The mutant check caught 28 of 30
 over all modules and all of the control logic's draw, and left the register
 port's recovery flag and a clock inversion at the matrix gate (run record
 Mutants, C0).
