@@ -80,9 +80,35 @@ Runs
      - 
      - stopped after the tree: ``rst_n`` to the register block missed setup
        by 142 ps, since the tighter skew limit made the whole tree later
+   * - c0-10
+     - as c0-8, with the exit's ``cell_data`` behind eight gates
+       (``eco/trials/c0_7_exit_gates.patch``)
+     - 27.07
+     - -49.0 (flow)
+     - +3.6 (flow)
+     - setup missed on ``rst_n`` to the register block, the same paths and
+       the same -142.4 ps after the tree as in c0-9 at the 50 ps skew limit
 
 From c0-k0 on, each run was judged on the breakdown of the run before it, and
 all the fixes that the breakdown supported went into the next run.
+
+c0-10 is the exit gate of c0-9 with c0-8's settings, built after release
+1.1's run had begun, so it is a trial and not in C0's RTL. Its power comes
+from ``signoff run signoff/pfb_c0.toml --only power,goals`` on its routed
+layout, and its slack from the flow's final report on extracted wires, since
+its timing miss rules out a whole sign-off. It draws 27.07 mW, 0.56 mW below
+c0-8 and still 0.24 mW over the goal. By the breakdown of the two runs, the
+exit's flip-flops fell from 1.06 to 0.75 mW, hold buffers from 0.95 to 0.81 mW
+and repair buffers from 12.45 to 12.21 mW; the rest moved by the placement
+draw (u_window +0.13 mW, u_buffer -0.23 mW). Its worst paths start at
+``rst_n``, whose 360 ps budget leaves under 550 ps to cross the die to the
+register block and the bank timers' gates: they were c0-8's worst paths too,
+at +3.6 ps after the tree, and in c0-9 and c0-10 they came out 142.4 ps late
+after the tree, and 49 ps late after the routed repair, which undid its rounds.
+So the exit gate alone does not reach the goal, and with it the reset paths
+become the ones that close or not. A run that meets the goal needs both this
+gate and a further 0.24 mW, and a reset path with room, which is work for a
+later revision.
 
 What each fix saved
 -------------------
