@@ -196,6 +196,28 @@ decided.
      - 259 after repair
      - 0
      - 69.7%
+   * - 1.1 sign-off
+     - 80
+     - ``make signoff`` from a clean clone: A0 (c5), B0, C0 (c0-8), sign-off
+       of all three
+     - 110,517 A0, 138,703 C0
+     - +43.0 A0, +43.0 B0, +17.2 C0 (sign-off)
+     - 0
+     - 20.7 / 8.0 A0, 15.7 / 3.0 B0, 19.2 / 5.0 C0 (sign-off)
+     - as c4; C0 as c0-8
+     - 0
+     - 65.7% A0, 69.7% C0
+   * - c0-10
+     - 80
+     - final: c0-8 with the exit's ``cell_data`` behind eight gates (a
+       trial, not in C0's RTL)
+     - 134,868
+     - -49.0
+     - -881
+     - +3.6 (flow)
+     - 
+     - 0
+     - 69.1%
 
 The routed picture ``pfb_final.png`` is made by ``flow/picture.tcl`` from the
 final DEF of c5 in the sign-off run (``make`` writes it to
@@ -237,3 +259,5 @@ Records
   tree, B0 and C0
 - :doc:`c0` the C0 power-recovery layouts, what each fix saved, and C0's
   sign-off
+- :doc:`signoff-1.1` ``make signoff`` of release 1.1 from a clean clone: A0
+  and B0 signed off, C0 open on its power goal
