@@ -151,11 +151,13 @@ module pfb_bank_timers #(
   // The phase counts enabled edges modulo T_REFI, and the gap is phase 0 to
   // T_RFC - 1. Starting at T_RFC plus the channel's quarters puts the first gap
   // T_REFI - T_RFC - (3 - CHANNEL) x floor(T_REFI / 4) edges after the enable.
+  // A start phase inside the gap is not in it, so the first gap is whole.
   // With g the first edge of a gap, picks stop from cycle g - T_RC - 2, so
   // that a transfer with ready high lands T_RC edges before the gap at the
-  // latest, and resume in cycle g + T_RFC - 2, whose request rises at the
-  // first edge after the gap. In phases, picks stop from T_REFI - T_RC - 2 and
-  // resume at T_RFC - 2.
+  // latest, and resume in cycle g + T_RFC - 1, once the gap's last edge has
+  // been shown. A pick one cycle earlier could transfer before a disable that
+  // leaves the last edge for the next enable. In phases, picks stop from
+  // T_REFI - T_RC - 2 and resume at T_RFC - 1.
   logic [14:0] start_sum;
   logic [13:0] start_value;
   logic [14:0] stop_span;
@@ -166,7 +168,7 @@ module pfb_bank_timers #(
   assign start_value = (start_sum >= {1'b0, t_refi}) ? 14'(start_sum - {1'b0, t_refi}) : start_sum[13:0];
   assign stop_span = {1'b0, t_refi} - {8'd0, t_rc} - 15'd2;
   assign stop_value = stop_span[14] ? 14'd0 : stop_span[13:0];
-  assign resume_value = (t_rfc > 10'd2) ? t_rfc - 10'd2 : 10'd0;
+  assign resume_value = (t_rfc > 10'd1) ? t_rfc - 10'd1 : 10'd0;
 
   // Limits one phase early, and the flags of the start phase
   logic [13:0] phase_start;
@@ -193,8 +195,8 @@ module pfb_bank_timers #(
     gap_before <= 14'(t_rfc) - 14'd1;
     gap_empty <= t_rfc == 10'd0;
     start_past_stop <= start_value >= stop_value;
-    start_before_resume <= start_value < 14'(resume_value);
-    start_in_gap <= start_value < 14'(t_rfc);
+    start_before_resume <= (start_value == 14'd0) & (resume_value != 10'd0);
+    start_in_gap <= (start_value == 14'd0) & (t_rfc != 10'd0);
   end
 
   // Refresh phase
@@ -271,6 +273,8 @@ module pfb_bank_timers #(
   end
 
   // Flags
+  // While the block is disabled inside a gap, the channel stays closed, since
+  // the rest of the gap follows the next enable.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       started <= 1'b0;
@@ -279,7 +283,7 @@ module pfb_bank_timers #(
     end else begin
       started <= ~refresh_restart & (started | enable_next);
       channel_open <= rrd_s_zero_next & faw_zero_next[faw_pointer_next] & ~past_stop_next & ~before_resume_next &
-                      ~fetch_hold;
+                      ~(in_gap_next & ~enable_next) & ~fetch_hold;
       refresh <= enable_next & in_gap_next;
     end
   end

@@ -686,11 +686,11 @@ module pfb_c0_tb;
     end
   endfunction
 
-  // The channel picks nothing in cycles g - T_RC - 2 to g + T_RFC - 3 around
+  // The channel picks nothing in cycles g - T_RC - 2 to g + T_RFC - 2 around
   // a gap that starts at edge g.
   function automatic bit closed_for_refresh(int c, longint k);
     for (int m = 0; m < rise_edges[c].size(); m++)
-      if (k >= rise_edges[c][m] - timing.t_rc - 2 && k <= rise_edges[c][m] + timing.t_rfc - 3)
+      if (k >= rise_edges[c][m] - timing.t_rc - 2 && k <= rise_edges[c][m] + timing.t_rfc - 2)
         return 1'b1;
     return 1'b0;
   endfunction
@@ -771,7 +771,7 @@ module pfb_c0_tb;
         for (int m = 0; m < rise_edges[c].size(); m++) begin
           if (predicted - 2 == rise_edges[c][m] - timing.t_rc - 3)
             stop_at_limit[c]++;
-          if (predicted == rise_edges[c][m] + timing.t_rfc) begin
+          if (predicted == rise_edges[c][m] + timing.t_rfc + 1) begin
             resume_at_once[c]++;
             if (a + 1 == rise_edges[c][m] - timing.t_rc - 2)
               stop_before_limit[c]++;
