@@ -34,7 +34,7 @@ scan-shift-c0:
 # B0's variables come from eco.mk, which is read after this file, so its
 # netlist is named in the recipe alone. The released RTL is known to show
 # unknown control outputs, and its target passes only when the check fails
-# that way.
+# on exactly those, each given by its first unknown edge after t0.
 FOUR_STATE_DIR = build/sim
 FOUR_STATE = python3 scripts/four_state_sim.py --top $(DESIGN) --cells $(PLATFORM_DIR)/verilog/stdcell \
   --macros tb/macros --simulator '$(SIMULATOR_COMMAND)'
@@ -47,13 +47,16 @@ four-state-rtl: rtl-eco
 	$(FOUR_STATE) --rtl $(RTL_ECO) --work $(FOUR_STATE_DIR)/four_state_rtl
 
 four-state-released:
-	$(FOUR_STATE) --rtl $(RTL) --expect-unknown --work $(FOUR_STATE_DIR)/four_state_released
+	$(FOUR_STATE) --rtl $(RTL) --expect-unknown cell_error@606 reg_rdata@1391 \
+	  --work $(FOUR_STATE_DIR)/four_state_released
 
 # A0 stays as it was built, and its bank timers' clock gates keep their
 # enables unknown from an unknown start, so its target, too, passes only when
 # the check fails that way. B0's ECO mends them.
 four-state-a0:
-	$(FOUR_STATE) --netlist $(RESULTS)/6_final.v --expect-unknown --work $(FOUR_STATE_DIR)/four_state_a0
+	$(FOUR_STATE) --netlist $(RESULTS)/6_final.v \
+	  --expect-unknown mem0_valid@1024 mem1_valid@1024 mem2_valid@1024 mem3_valid@1024 reg_rdata@1479 \
+	  --work $(FOUR_STATE_DIR)/four_state_a0
 
 four-state-b0:
 	$(FOUR_STATE) --netlist $(B0_RESULTS)/6_final.v --work $(FOUR_STATE_DIR)/four_state_b0
