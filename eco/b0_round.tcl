@@ -57,8 +57,17 @@ foreach mode $modes {
 read_spef -name routed $::env(ECO_SPEF)
 
 # Hold endpoints and transition pins that miss, and the worst slacks, by scene
+# For hold, report_check_types lists only the clock group, so the endpoints
+# come from report_checks.
 proc violators {scene kind} {
-    with_output_to_variable text { report_check_types $kind -violators -scenes $scene -digits 1 }
+    if {$kind eq "-min_delay"} {
+        with_output_to_variable text {
+            report_checks -path_delay min -scenes $scene -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max 0.0 -format end -digits 1
+        }
+    } else {
+        with_output_to_variable text { report_check_types $kind -violators -scenes $scene -digits 1 }
+    }
     set names {}
     foreach line [split $text \n] {
         if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
