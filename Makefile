@@ -46,6 +46,7 @@ all: final
 # so a fresh checkout over a kept build folder reuses every finished stage.
 SYNTH_INPUTS := $(SYNTH_RTL) $(SDC) tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS := $(FLOW_CONFIG_INPUTS) $(wildcard flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl)
+PLACE_EXTRA_INPUTS ?= flow/pins_a0.tcl
 PLACE_INPUTS := $(wildcard flow/place_repair.tcl flow/place_legalize.tcl flow/place_report.tcl flow/report.tcl flow/scan_stitch.tcl) \
   $(PLACE_EXTRA_INPUTS)
 CTS_INPUTS := $(wildcard flow/cts_pre.tcl flow/cts_post.tcl flow/report.tcl) $(SDC)

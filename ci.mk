@@ -12,14 +12,16 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 ci-function: rtl-eco
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci-function
 	python3 -m pytest -q tests
+	$(MAKE) --no-print-directory refresh-bench
 
-# the full-size flow and the B0 ECO, then their checks side by side
-# C0's RTL with the locked bench and C0's extra bench
+# C0's RTL with the locked bench, and C0's two extra benches by the simulator
 ci-function-c0: rtl-c0
 	signoff run $(C0_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-function-c0
+	$(MAKE) --no-print-directory refresh-bench-c0 c0-bench
 
+# the full-size flow and the B0 ECO, then their checks side by side
 ci-layout: final b0
-	$(MAKE) --no-print-directory -j 4 ci-early check-floorplan check-flow equiv scan-shift four-state
+	$(MAKE) --no-print-directory -j 4 ci-early check-floorplan check-flow check-b0 equiv scan-shift four-state
 
 ci-early: final
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/ci-early
@@ -28,7 +30,7 @@ ci-early: final
 # check reads, is there.
 ci:
 	$(MAKE) --no-print-directory -j 4 ci-function ci-function-c0 ci-layout c0
-	$(MAKE) --no-print-directory check-c0
+	$(MAKE) --no-print-directory check-c0 check-flow-c0
 
 # checks of the placed design, the routed flow and the targets sign-off does not measure
 CHECK_DEF ?= $(firstword $(wildcard $(RESULTS)/6_final.def $(RESULTS)/5_route.def $(RESULTS)/3_place.def))
@@ -45,8 +47,9 @@ check-targets: final
 	  --sdc $(SDC) --shift-sdc $(SHIFT_SDC) --work $(BUILD)/targets --platform $(PLATFORM_DIR)
 
 check-b0: b0
-	python3 scripts/check_b0.py touch vt hold_buffers setup --start $(B0_START)/final/$(DESIGN).def \
-	  --def $(B0_FINAL)/$(DESIGN).def --timing $(B0_WORK)/final.txt --platform $(PLATFORM_DIR)
+	python3 scripts/check_b0.py touch vt hold_buffers setup misses --start $(B0_START)/final/$(DESIGN).def \
+	  --def $(B0_FINAL)/$(DESIGN).def --timing $(B0_WORK)/final.txt --limits signoff/pfb_b0.limits.toml \
+	  --sdc $(B0_SDC) --platform $(PLATFORM_DIR)
 
 # Rebuilds A0, B0 and C0 from the sources, and runs the whole sign-off on each
 # and the own checks. A release run adds the release bars, under which an open
@@ -57,8 +60,9 @@ signoff: final b0 c0 rtl-eco rtl-c0
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	signoff run $(B0_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	signoff run $(C0_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory scan-shift four-state equiv check-targets check-b0 power-table power-breakdown
-	$(MAKE) --no-print-directory check-c0
+	$(MAKE) --no-print-directory scan-shift four-state equiv check-targets check-b0 power-table power-breakdown \
+	  refresh-bench refresh-bench-c0 c0-bench
+	$(MAKE) --no-print-directory check-c0 check-flow-c0
 
 # The block's power by cell group, from the power runs of the last sign-off
 POWER_RUN ?= the last make signoff

@@ -75,6 +75,10 @@ export PFB_BUFFER_NAME ?= u_buffer\.g_bank\[([0-9]+)\]\.u_(low|high)\.
 export PFB_RING_NAME ?= u_ring\.g_macro\[([0-9]+)\]\.u_ring\.
 export REMOVE_ABC_BUFFERS = 1
 export IO_CONSTRAINTS = $(PFB_FLOW)/pins.tcl
+# The released layout's pins, which the chip's floorplan was drawn around, are
+# fixed before the pin placer runs, so that a new run moves none of them. The
+# regions of pins.tcl still guide the first placement.
+export PRE_IO_PLACEMENT_TCL = $(PFB_FLOW)/pins_a0.tcl
 export TAPCELL_TCL = $(PFB_FLOW)/tapcell.tcl
 export PDN_TCL = $(PFB_FLOW)/pdn.tcl
 

@@ -7,12 +7,6 @@ export VERILOG_FILES = $(sort $(wildcard $(PFB_ROOT)/build/rtl_c0/*.sv))
 export SDC_FILE = $(PFB_ROOT)/constraints/pfb_c0_func.sdc
 export PFB_SDC = $(SDC_FILE)
 
-# pins
-# C0 keeps A0's pins, which the chip's floorplan was drawn around. The pin
-# regions of pins.tcl still guide the first placement, and A0's positions
-# are fixed before the pin placer runs, so it moves none of them.
-export PRE_IO_PLACEMENT_TCL = $(PFB_FLOW)/pins_a0.tcl
-
 # placement
 # The SDC holds every net to 90 ps. A0 repaired to 96 ps (a fifth off 120)
 # and its routed layout had one net above 90, so the repairs aim at the limit

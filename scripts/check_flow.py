@@ -76,8 +76,12 @@ def flow_settings(config, platform_dir):
 
 # pending rows
 
-def read_pending(path):
-    """This check's rows of the pending list: {key: reason}. Rows of sign-off and of other scripts are left alone."""
+def read_pending(path, design=None):
+    """This check's rows of the pending list: {key: reason}. Rows of sign-off and of other scripts are left alone.
+
+    A0's rows are keyed flow-ITEM and another design's DESIGN/flow-ITEM. The design takes no colon, because
+    sign-off reads DESIGN:CHECK as a row of its own and stops on a check that it does not know.
+    """
     rows = {}
     problems = []
     if not path.is_file():
@@ -87,12 +91,18 @@ def read_pending(path):
         if not text or text.startswith("#"):
             continue
         key, _, reason = text.partition(" ")
-        if ":" in key or not key.startswith(OWN_PREFIX):
+        if ":" in key or design and not key.startswith(f"{design}/") \
+                or not row_pattern(key, design).startswith(OWN_PREFIX):
             continue
         if not reason.strip():
             problems.append(f"{path}:{number}: pending row {key} gives no reason")
         rows[key] = reason.strip()
     return rows, problems
+
+
+def row_pattern(key, design):
+    """The item pattern of a pending row, without its design."""
+    return key.removeprefix(f"{design}/") if design else key
 
 
 # sessions
@@ -343,7 +353,9 @@ def main():
     parser.add_argument("--drc", help="the router's DRC report (default: REPORTS/5_route_drc.rpt)")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE", help="another SDC for a mode")
     parser.add_argument("--pending", default="signoff/pending",
-                        help="open items; this check's rows have keys that begin with flow- and may hold *")
+                        help="open items; this check's rows are keyed flow-ITEM, or DESIGN/flow-ITEM with "
+                             "--design, and ITEM may hold *")
+    parser.add_argument("--design", help="another design than A0, whose pending rows apply")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms/asap7"))
@@ -366,7 +378,7 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     judgement = Judgement()
-    pending, pending_problems = read_pending(Path(args.pending))
+    pending, pending_problems = read_pending(Path(args.pending), args.design)
     for problem in pending_problems:
         judgement.error(problem)
 
@@ -378,6 +390,9 @@ def main():
         judgement.figures = earlier["figures"]
         groups = earlier["groups"]
         inputs = earlier["inputs"]
+        if inputs.get("design") != args.design:
+            judgement.error(f"{args.rejudge} judged the design {inputs.get('design') or 'A0'}, not "
+                            f"{args.design or 'A0'}")
     else:
         groups, inputs = measure(args, out, judgement)
 
@@ -399,7 +414,7 @@ def measure(args, out, judgement):
     for entry in args.sdc:
         mode, _, path = entry.partition("=")
         sdcs[mode] = path
-    inputs = {"def": str(layout), "modes": modes, "corners": corners}
+    inputs = {"def": str(layout), "design": args.design, "modes": modes, "corners": corners}
 
     # inputs and their age
     usable = True
@@ -539,7 +554,7 @@ def verdict(args, out, judgement, pending, groups, inputs, started):
     for key, (failed, message) in sorted(merged.items()):
         if not failed:
             continue
-        rows = [row for row in pending if fnmatch.fnmatchcase(key, row)]
+        rows = [row for row in pending if fnmatch.fnmatchcase(key, row_pattern(row, args.design))]
         if rows:
             used.update(rows)
             print(f"pending {key}: {message} (listed as {rows[0]}: {pending[rows[0]]})")
@@ -548,7 +563,7 @@ def verdict(args, out, judgement, pending, groups, inputs, started):
     partial = set(groups) != set(GROUPS) or inputs.get("modes", list(MODES)) != list(MODES) \
         or inputs.get("corners", list(CORNERS)) != list(CORNERS)
     for row in sorted(set(pending) - used):
-        if any(fnmatch.fnmatchcase(key, row) for key in merged):
+        if any(fnmatch.fnmatchcase(key, row_pattern(row, args.design)) for key in merged):
             failures.append(f"FAIL stale pending row {row}: nothing under it fails ({args.pending})")
         elif partial or judgement.errors:
             print(f"not judged: pending row {row} (its check did not run)")

@@ -29,6 +29,7 @@ LINE_FORMS = {
     "timeout": re.compile(r"FOUR STATE TIME-OUT (.+)"),
     "end": re.compile(r"FOUR STATE END"),
 }
+EXPECTED_FORM = re.compile(r"(\w+)@(?:(\d+):)?(-?\d+)")
 
 
 def rtl_sources(args, work):
@@ -110,6 +111,25 @@ def read_report(log):
     return report
 
 
+def expected_unknowns(specs):
+    """{(output, epoch, edge after t0)} from OUTPUT@EDGE (first epoch) or OUTPUT@EPOCH:EDGE."""
+    expected = set()
+    for spec in specs:
+        match = EXPECTED_FORM.fullmatch(spec)
+        if not match:
+            fail(f"--expect-unknown {spec}: write OUTPUT@EDGE or OUTPUT@EPOCH:EDGE")
+        key = (match.group(1), int(match.group(2) or 1), int(match.group(3)))
+        if key in expected:
+            fail(f"--expect-unknown {spec} is listed twice")
+        expected.add(key)
+    return expected
+
+
+def spec(key):
+    output, epoch, edge = key
+    return f"{output}@{edge}" if epoch == 1 else f"{output}@{epoch}:{edge}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     design = parser.add_mutually_exclusive_group(required=True)
@@ -125,9 +145,12 @@ def main():
     parser.add_argument("--simulator", required=True,
                         help="simulator command with {files}, {top} and {work} to fill in")
     parser.add_argument("--time-limit", type=float, default=900, help="seconds before the run counts as hung")
-    parser.add_argument("--expect-unknown", action="store_true",
-                        help="succeed only when the check fails on unknown control outputs")
+    parser.add_argument("--expect-unknown", nargs="+", metavar="OUTPUT@EDGE",
+                        help="succeed only when the check fails on exactly these unknown control outputs, each "
+                             "given by its first unknown sample, at t0 + EDGE of the first epoch or of the epoch "
+                             "in OUTPUT@EPOCH:EDGE (an edge in the core reset lists an unknown there)")
     args = parser.parse_args()
+    expected = expected_unknowns(args.expect_unknown or [])
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -191,8 +214,9 @@ def main():
         print("\n".join(log.splitlines()[-10:]))
 
     if not broken and not shortfalls and not report["unknown"]:
-        if args.expect_unknown:
-            fail(f"four-state check passed where unknown control outputs were expected ({label})")
+        if expected:
+            fail(f"four-state check passed where {' '.join(spec(key) for key in sorted(expected))} "
+                 f"were expected unknown ({label})")
         print(f"FOUR STATE PASS: {core} core samples, {register} register samples, {resets} resets "
               f"({label}, {edges} edges)")
         return
@@ -203,9 +227,17 @@ def main():
                f"{len(shortfalls)} traffic shortfalls, {len(broken)} other problems, "
                f"in {core} core and {register} register samples ({label}, log {log_path})")
     # Shortfalls of the traffic may follow from the unknown values themselves.
-    if args.expect_unknown and report["unknown"] and not broken:
-        print(f"FOUR STATE FAIL, as expected on this design: {summary}")
-        return
+    if expected and report["unknown"] and not broken:
+        seen = {(match.group(2), int(match.group(5)), int(match.group(6))) for match in report["unknown"]}
+        for key in sorted(seen - expected):
+            print(f"UNEXPECTED {spec(key)}: not listed as expected")
+        for key in sorted(expected - seen):
+            print(f"MISSING {spec(key)}: listed as expected, not seen")
+        if seen == expected:
+            print(f"FOUR STATE FAIL, as expected on this design: {summary}")
+            return
+        print(f"FOUR STATE FAIL, not as listed: the run shows {' '.join(spec(key) for key in sorted(seen))}, "
+              f"the list has {' '.join(spec(key) for key in sorted(expected))}")
     print(f"FOUR STATE FAIL: {summary}")
     sys.exit(1)
 

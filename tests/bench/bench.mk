@@ -13,7 +13,8 @@ four-state-more-rtl: rtl-eco
 
 # The released RTL shows unknown outputs here too, as in the first stimulus.
 four-state-more-released:
-	$(FOUR_STATE_MORE) --rtl $(RTL) --expect-unknown --work $(FOUR_STATE_DIR)/four_state_more_released
+	$(FOUR_STATE_MORE) --rtl $(RTL) --expect-unknown cell_error@647 cell_data@647 reg_rdata@1743 \
+	  --work $(FOUR_STATE_DIR)/four_state_more_released
 
 four-state-more-c0-rtl: rtl-c0
 	$(FOUR_STATE_MORE) --rtl $(RTL_C0) --work $(FOUR_STATE_DIR)/four_state_more_c0_rtl
