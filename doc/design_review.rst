@@ -51,11 +51,15 @@ from a second reading of the plan and the requirements.
      - tRFC (385) exceeds the shortest LATENCY (256), and the block's refresh
        gaps are not tied to the controller's.
      - high
-     - Refresh gaps in the block with picks stopped tRC early; the loss-free
-       LATENCY (471) and the loss below it are stated; ``memN_refresh`` tells
-       the controller (C1).
-     - ``refresh480`` (no error cell), ``refresh256`` (errors within the
-       bound)
+     - Refresh gaps in the block with picks stopped tRC early and resumed
+       from the gap's last edge, also across a disable; the LATENCY from
+       which a decision with no older entry of its channel or its bank
+       waiting is never lost (472) and the least loss below it are stated;
+       ``memN_refresh`` tells the controller (C1).
+     - ``refresh480`` (no error cell), ``refresh256`` (error cells only for
+       decisions near a gap); the refresh bench's ``disable`` run (a disable
+       at each of a gap's last edges with entries waiting), in A0's and C0's
+       sign-off
    * - R5
      - The early macro clock was charged to no budget, and at FF it shrinks
        below B0's hold need on short write-data paths.
@@ -125,7 +129,9 @@ from a second reading of the plan and the requirements.
      - A registered ``memN_refresh`` output per channel, high during the gap;
        the controller refreshes while it is high.
      - ``refresh480`` and every run's refresh checks (period, width, offsets,
-       no request in the gap)
+       no request in the gap); the refresh bench's ``restart`` run (each
+       channel's first gap after a restart, its length and offset, offset 0
+       included), in A0's and C0's sign-off configurations and ``make refresh-bench``
    * - C2
      - A core reset during a register access lets ``reg_ack`` read 1, 0, 1,
        so the host takes the previous read's data for the next read.

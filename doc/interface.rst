@@ -189,7 +189,10 @@ Decisions and cells
 A decision is *taken* when ``dec_valid`` is high at an edge at which ``rst_n``
 is high and ``CONTROL.ENABLE`` is 1. A decision offered while ``rst_n`` is low
 is ignored. A decision offered while the block is disabled is dropped and
-counted in ``CNT_DISABLED_DROPS``.
+counted in ``CNT_DISABLED_DROPS``. While disabled, the block also holds its
+refresh phase (see Refresh gap). Picks, requests, returns and exits go on,
+except that a channel picks nothing while its held phase lies inside a gap or
+in the ``T_RC`` + 2 phases before one.
 
 Slots and tags
 ~~~~~~~~~~~~~~
@@ -219,12 +222,18 @@ At most one decision is taken and one cell leaves at each edge.
 Fetch window and requests
 -------------------------
 
-A taken decision enters the fetch window unless the window is full
-(``WINDOW_DEPTH`` entries), in which case it is counted in ``CNT_WINDOW_FULL``
-and will leave as an error cell. Each channel picks, each cycle, its oldest
-eligible window entry. An entry is eligible when its channel is open (see
-below), the DRAM timing allows an activate of its bank, and its exit is far
-enough away (see Fetch guard).
+A taken decision enters the fetch window unless the window is full, in which
+case it is counted in ``CNT_WINDOW_FULL`` and will leave as an error cell. A
+decision taken at edge *t* finds the window full when the window holds
+``WINDOW_DEPTH`` (80) entries just after edge *t*. An entry that leaves at
+*t* + 1, when the new one is written, makes no room for it.
+
+Each channel picks, each cycle, its oldest eligible window entry. An entry is
+eligible in cycle *k* when its channel is open (see below), a transfer of it at
+edge *k* + 3 would keep every spacing rule (see DRAM timing at the port), and
+its exit is far enough away (see Fetch guard). With ``memN_ready`` high, an
+entry that waits only on a spacing rule therefore transfers exactly max(rule,
+4) edges after the transfer that set it.
 
 Request handshake
 ~~~~~~~~~~~~~~~~~
@@ -233,16 +242,18 @@ A request is a transfer of ``memN_addr`` and ``memN_tag`` at an edge at which
 ``memN_valid`` and ``memN_ready`` are both high. Once ``memN_valid`` is high,
 it stays high, and ``memN_addr`` and ``memN_tag`` stay unchanged, until the
 transfer. The controller must raise ``memN_ready`` within 512 cycles of
-``memN_valid``. The controller may hold ``memN_ready`` high at all times; it
-need not wait for ``memN_valid``. While ``rst_n`` is low and for 1,024 edges
-after the core reset ends, every ``memN_valid`` is low.
+``memN_valid``. The controller may hold ``memN_ready`` high at all times, and
+need not wait for ``memN_valid``. Every ``memN_valid`` is low while ``rst_n``
+is low and at edges *t0* to *t0* + 1023, so the first request after a core
+reset can rise at edge *t0* + 1024.
 
 Each window entry leads to at most one request. A transfer marks its slot
 requested only when the slot is present and holds the request's lap. A request
-whose slot's exit read has already started when it transfers (see Exit read) is
-counted in ``CNT_LATE_ACCEPTS``, and its return will be dropped, as late, or as
-stale if the slot has been taken again. A transfer at edge *t* + L - 4 or later
-is an ordinary fetch, but its return can never be written in time.
+that transfers at or after its slot's exit read edge (*t* + L - 1, see Exit
+read) is counted in ``CNT_LATE_ACCEPTS``, and its return will be dropped, as
+late, or as stale if the slot has been taken again. A transfer at edge *t* + L -
+3 or *t* + L - 2 is an ordinary fetch, but its return can never be written in
+time.
 
 DRAM timing at the port
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,28 +268,43 @@ transfers. For transfers at edges *a* < *b* on one channel:
 - for any five transfers in a row *a1* < ... < *a5*: *a5* - *a1* is at least
   ``T_FAW``.
 
-The rules hold whatever ``memN_ready`` does. The controller keeps every other
-rule of the DDR4 SDRAM standard itself, and may hold a request back for its own commands.
+The rules hold whatever ``memN_ready`` does. A transfer is spaced from earlier
+ones by the values in force at the earlier transfer, so a write of ``T_RC``,
+``T_RRD_S``, ``T_RRD_L`` or ``T_FAW`` governs only the spacing from transfers
+after it. The controller keeps every other rule of the DDR4 SDRAM standard
+itself, and may hold a request back for its own commands.
 
 Refresh gap
 ~~~~~~~~~~~
 
 ``memN_refresh`` is high for exactly ``T_RFC`` consecutive edges once every
-``T_REFI`` edges. The controller must refresh channel N while it is high and may
-postpone its own refreshes to follow it (the DDR4 SDRAM standard allows eight to be owed).
-The gaps' phase counts only the edges at which the block is enabled. While the
-block is disabled every ``memN_refresh`` is low and the phase is held, so a gap
-that a disable cuts short goes on after the next enable. A core reset, or a
-taken write to ``T_REFI`` or ``T_RFC``, restarts the phase. With Q =
-``floor(T_REFI / 4)``, channel N's gap then starts ``T_REFI - T_RFC - (3 - N) x
-Q`` (modulo ``T_REFI``) enabled edges after the next enable, and then every
-``T_REFI`` enabled edges, so channel 0 is first and the others follow Q apart.
+``T_REFI`` edges while the block is enabled. The controller must refresh
+channel N while it is high and may postpone its own refreshes to follow it (the
+DDR4 SDRAM standard allows eight to be owed).
+
+The gaps follow a phase that counts only the edges at which the block is
+enabled. Let *w* be the edge at which a ``CONTROL`` write is carried out.
+``memN_refresh`` follows the new ``ENABLE`` from edge *w*, and the intake from
+edge *w* + 1. While the block is disabled every ``memN_refresh`` is low and the
+phase is held, so a gap that a disable cuts short goes on for its remaining
+edges from the next enable edge *w*.
+
+A core reset, or a taken write to ``T_REFI`` or ``T_RFC``, restarts the phase.
+With Q = ``floor(T_REFI / 4)`` and *w* the next enable edge, channel N's first
+gap then starts at edge *w* + X, where
+
+  X = (T_REFI - T_RFC - (3 - N) x Q) mod T_REFI
+
+and at *w* itself when X is 0. If the block is disabled again before it, X
+counts enabled edges only. The gaps then follow every ``T_REFI`` enabled edges,
+so channel 0 is first and the others follow Q apart. Every gap, the first
+included, is ``T_RFC`` enabled edges long.
 
 No request is presented while ``memN_refresh`` is high. With ``memN_ready``
 held high, no transfer happens within ``T_RC`` edges before ``memN_refresh``
-rises, so every row can be closed in time. A request that is already waiting
-stays at the port until the controller takes it, which may then fall inside the
-gap.
+rises, also where it rises at an enable, so every row can be closed in time. A
+request that is already waiting stays at the port until the controller takes
+it, which may then fall inside the gap.
 
 Fetch guard
 ~~~~~~~~~~~
@@ -309,10 +335,10 @@ The check
 ~~~~~~~~~
 
 A return for tag ``{lap, slot}`` passes the check against the slot table when
-its slot is present (a decision was taken there and its exit read has not
-started), holds that lap, has been requested (a transfer for it happened before
-its exit read, and no later than the edge at which the return was sampled) and
-is not yet filled.
+its slot is present (from the edge at which a decision is taken there until
+that decision's exit read), holds that lap, has been requested (a transfer for
+it happened before its exit read, and no later than the edge at which the
+return was sampled) and is not yet filled.
 
 Queue order, cycle by cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -342,8 +368,9 @@ exit read's bank.
 The queue writes one return at every edge unless every queued return is in the
 exit read's bank. A run of returns one per edge all to one bank therefore grows
 it by one entry every eight edges, and the first return dropped as overflow is
-the 59th or 60th of such a run, depending on the phase of the exit read. Returns
-spread over two or more banks do not fill it.
+the 58th to the 65th of such a run, depending on where it starts against the
+exit read. Returns that alternate over two or more banks, or are spread evenly
+over them, do not fill it, but some other orders over two banks do.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -395,7 +422,8 @@ and are cleared by a core reset.
      - ``STATUS``
      - ro
      -
-     - bit 0 ``IDLE``, bit 1 ``FETCH_HOLD`` (1 from a core reset through the 1,021st edge after it ends; the requests themselves are held for 1,024 edges)
+     - bit 0 ``IDLE``, bit 1 ``FETCH_HOLD`` (1 from a core reset through edge
+       *t0* + 1020, while the requests are held through edge *t0* + 1023)
    * - 0x04
      - ``LATENCY``
      - static
@@ -470,7 +498,7 @@ and are cleared by a core reset.
      - ``CNT_LATE_ACCEPTS``
      - ro
      - 0
-     - transfers after their slot's exit read
+     - transfers at or after their slot's exit read edge
    * - 0x17
      - ``CNT_RET_WRITTEN``
      - ro

@@ -179,10 +179,15 @@ Choices made for the models
 The interface document leaves a few points open, and the models take them as
 follows.
 
-- A transfer at edge *a* marks its slot requested in the slot table after edge
-  *a*, and only when the slot is present with the request's lap. Any edge up to
-  *a* + 1 gives the same results, since a return for the request is checked at
-  *a* + 2 at the earliest. A late transfer can meet the next decision in its
+- A transfer at edge *a* marks its slot requested only when the slot is
+  present with the request's lap. In the interface document (The check) the
+  mark counts for returns sampled at *a* or later: a return sampled at *a*
+  passes when it is checked at *a* + 1, and one sampled at *a* - 1 is stale.
+  The models set the mark at edge *a*, before the check of that edge, which
+  would pass a return sampled at *a* - 1. No such return occurs in them,
+  because their controller answers a request only after its transfer and a
+  tag does not come round while a return for its earlier use is owed, so the
+  results are the same. A late transfer can meet the next decision in its
   slot, so the lap compare at the transfer matters.
 - The check of the return sampled at *n* - 1 sees the write of edge *n*. A
   duplicate that arrives one edge after its twin is then stale when the twin

@@ -64,12 +64,13 @@ Each unit is one module. The top, ``pfb``, only connects them.
    * - ``pfb_slots``
      - 512 entries of present, lap, requested and filled, in flip-flops.
    * - ``pfb_window``
-     - ``WINDOW_DEPTH`` entries (80), a row of age registers per entry, the
+     - ``WINDOW_DEPTH`` entries, a row of age registers per entry, the
        registered candidate flags, four pickers and the one-hot grant
-       registers.
+       registers. The RTL takes any depth, the requirements accept 48 to 112,
+       and the frozen design has 80.
    * - ``pfb_bank_timers``
      - One per channel: sixteen tRC timers, four tRRD_L timers, one tRRD_S
-       timer, four tFAW timers and the refresh count.
+       timer, four tFAW timers and the refresh phase.
    * - ``pfb_req_port``
      - One per channel: the north-edge request register with valid and ready.
    * - ``pfb_return``
@@ -185,50 +186,99 @@ keep up with tFAW. With decisions spread evenly over 64 banks and the 80 window
 entries of the frozen ``WINDOW_DEPTH``, each channel sees about 20 entries over
 its 16 banks. Refresh closes each channel for about 440 cycles in 8,580 (5%).
 The block alone can therefore reach about 1.6 cycles per fetch, below the
-requirement of one fetch every three cycles; the testbench's random spread
-measures 1.686. The controller's writes take their share by holding ``memN_ready`` low.
-The sustained workload of the testbench measures the figure with the memory
-always ready.
+requirement of one fetch every three cycles. The controller's writes take their
+share by holding ``memN_ready`` low.
+
+The testbench measures the figure with the memory always ready, over two
+refresh intervals, in its sustained workload (banks in strict turn) and its
+random spread (banks drawn at random). At 48 entries, the smallest depth that
+the requirements accept, they ask for one fetch every four cycles. Each channel
+then sees about 12 entries, still more than the 8.5 banks that tFAW needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WINDOW_DEPTH``
+     - Required (cycles per fetch)
+     - Workload
+     - Random spread, seed 7
+     - Run
+   * - 80
+     - at most 3.0
+     - 2.047
+     - 1.680
+     - depth80
+   * - 48
+     - at most 4.0
+     - 2.244
+     - 1.788
+     - depth48
 
 Refresh gap
 ~~~~~~~~~~~
 
-Each channel's refresh count advances on every edge at which the block is
-enabled and is held while it is disabled. After a core reset, or a write to
-``T_REFI`` or ``T_RFC``, it starts from ``(3 - N) x floor(T_REFI / 4)`` (taken
-modulo ``T_REFI``) and wraps at ``T_REFI``. Let *g* be the first edge of a gap.
-``memN_refresh`` is high at edges *g* to *g* + ``T_RFC`` - 1. The channel picks
-nothing in cycles *g* - ``T_RC`` - 2 to *g* + ``T_RFC`` - 3: the last pick
-before the gap, in cycle *g* - ``T_RC`` - 3, transfers at edge *g* - ``T_RC``
-at the earliest, and the first pick after it raises its request at edge *g* +
-``T_RFC``, the first edge with ``memN_refresh`` low. So with ``memN_ready`` high
-no row is opened within tRC of the refresh, and the channel is closed to picks
-for ``T_RC`` + ``T_RFC`` = 436 cycles in every 8,580. The four gaps are a
-quarter interval (2,145 cycles) apart, so at most one channel is closed at a
-time.
+Each channel has a refresh phase, which counts the edges at which the block is
+enabled, modulo ``T_REFI``, and is held while it is disabled. The gap is phases
+0 to ``T_RFC`` - 1, and ``memN_refresh`` is high in it. After a core reset, or a
+taken write to ``T_REFI`` or ``T_RFC``, the phase restarts at the next enable
+edge from
 
-Disabling the block inside a gap ends ``memN_refresh`` at once, and the rest of
-the gap follows the next enable.
+  S = (T_RFC + (3 - N) x floor(T_REFI / 4)) mod T_REFI
+
+A start phase inside the gap other than 0 counts as outside it, so the first
+gap is always whole. It starts X = (T_REFI - S) mod T_REFI enabled edges after
+the enable edge, or at that edge itself when X is 0. With the reset values the
+first gaps of channels 0 to 3 start 1,760, 3,905, 6,050 and 8,195 edges after
+the enable.
+
+Let *g* be the first edge of a gap. ``memN_refresh`` is high at edges *g* to
+*g* + ``T_RFC`` - 1, and the channel picks nothing in cycles *g* - ``T_RC`` - 2
+to *g* + ``T_RFC`` - 2. The last pick before the gap, in cycle *g* - ``T_RC`` -
+3, transfers at edge *g* - ``T_RC`` at the earliest, so with ``memN_ready`` high
+no row is opened within tRC of the refresh. The first pick after it, in cycle
+*g* + ``T_RFC`` - 1, raises its request at edge *g* + ``T_RFC`` + 1, the
+second edge after the gap. A pick one cycle earlier could transfer while a
+disable at the next edge holds the gap's last edge back until the next enable,
+which can come less than ``T_RC`` edges later. The channel is therefore closed
+to picks for ``T_RC`` + ``T_RFC`` + 1 = 437 cycles in every 8,580. The four
+gaps are a quarter interval (2,145 cycles) apart, so at most one channel is
+closed at a time.
+
+Picks stop and resume by the phase, so while the block is disabled a channel
+whose held phase lies in its closure stays closed. A disable inside a gap drops
+``memN_refresh`` at once, and the gap goes on for its remaining edges from the
+next enable edge. Until then the channel picks nothing, even with its phase
+held at the gap's last phase.
 
 Loss-free latency
 ~~~~~~~~~~~~~~~~~
 
 A decision that arrives just as its channel stops picking can be picked only
-after the gap, ``T_RC`` + ``T_RFC`` cycles later, and it must be picked by
-cycle *t* + L - ``FETCH_GUARD`` - 2. No decision is lost to refresh when
+after the gap, ``T_RC`` + ``T_RFC`` + 1 cycles later, and it must be picked by
+cycle *t* + L - ``FETCH_GUARD`` - 2. A decision is therefore not lost to
+refresh when
 
-  L >= T_RC + T_RFC + FETCH_GUARD + 3
+  L >= T_RC + T_RFC + FETCH_GUARD + 4
 
-which with the reset values is 51 + 385 + 32 + 3 = 471, within the 480 maximum.
-Below it, in each refresh interval, the decisions of the refreshing channel
-that arrive during the first D = T_RC + T_RFC + FETCH_GUARD + 3 - L cycles of
-its closure miss their fetch and leave as error cells. At LATENCY 256 that is
-D = 215 cycles, so with decisions spread evenly over the channels at most 215 /
-4, about 54, error cells per channel gap, or 215 per 8,580 decisions (2.5%) at
-one decision per cycle. This bound counts only the loss to refresh, with an
-offered load that the channels can otherwise fetch. The fine-granularity
-refresh mode of the DDR4 SDRAM standard (tRFC4 of 160 ns, 176 cycles, and tREFI of 1.95 us,
-2,145 cycles) brings the loss-free latency down to 262.
+which with the reset values is 51 + 385 + 32 + 4 = 472, within the 480 maximum,
+as long as no older entry of its channel and no entry for its own bank waits
+through the gap with it. Entries that do wait together can be lost at any
+LATENCY, because after the gap the channel picks at most once every four
+cycles, four times per ``T_FAW`` and once per bank per ``T_RC``. For example,
+two decisions for one bank that both wait through the closure transfer at least
+``T_RC`` edges apart after it, so the younger is lost when its last possible
+transfer edge comes less than ``T_RC`` after the older's transfer.
+
+Below 472, in each refresh interval, the decisions of the refreshing channel
+that arrive during the first D = T_RC + T_RFC + FETCH_GUARD + 4 - L cycles of
+its closure miss their fetch and leave as error cells, and others may be lost
+as above. At LATENCY 256, D is 216 cycles, so with decisions spread evenly over
+the channels at least 216 / 4 = 54 error cells per channel gap, or 216 per
+8,580 decisions (2.5%) at one decision per cycle. These figures count only the
+loss to refresh, with an offered load that the channels can otherwise fetch.
+The fine-granularity refresh mode of the DDR4 SDRAM standard (tRFC4 of 160 ns,
+176 cycles, and tREFI of 1.95 us, 2,145 cycles) brings the loss-free latency
+down to 263.
 
 The controller refreshes in the block's gap and may postpone up to eight of its
 own refreshes to follow it, so it can fall in with the block's schedule after
@@ -253,13 +303,15 @@ One return can arrive at every edge and the queue writes one at every edge,
 except when every queued return is in the exit's bank. The exit visits each
 bank once in eight edges, so a run of returns all to one bank, one per edge,
 grows the queue by one entry every eight edges. With eight entries the first
-return dropped is the 59th or 60th of such a run, depending on the phase of the
-exit read (found by a search over orders and phases, and shown by the protocol
-model at three entries). Returns that step by two banks, or
-spread over two banks at random, never reach more than a few entries. The
-controller merges four channels onto one return port, so runs of one per edge
-do occur, but 60 returns in a row to one of the eight banks do not, since they
-would need 60 decisions that are eight cycles apart to be fetched together.
+return dropped is the 58th to the 65th of such a run, depending on where the
+run starts against the exit read (by the rules of the interface document,
+Queue order, cycle by cycle, and shown by the protocol model at three
+entries). Returns that alternate over two or more banks, step by two, or are
+spread evenly over them stay below eight entries, but some legal orders over
+two banks fill the queue. The controller merges four channels onto one return
+port, so runs of one per edge do occur, but 58 returns in a row to one of the
+eight banks do not, since they would need 58 decisions that are eight cycles
+apart to be fetched together.
 
 Register port
 -------------
@@ -567,9 +619,9 @@ margin.
 The changes
 ~~~~~~~~~~~
 
-C0's RTL is release 1.0.1's patched RTL with six changes, applied in order by
-``make rtl-c0`` from ``eco/c0_*.patch``. Every step keeps the RTL of the step
-before it, so that each can be checked on its own.
+C0's RTL is the patched RTL (``make rtl-eco``) with seven changes, applied in
+order by ``make rtl-c0`` from ``eco/c0_*.patch``. Every step keeps the RTL of
+the step before it, so that each can be checked on its own.
 
 .. list-table::
    :header-rows: 1
@@ -579,10 +631,13 @@ before it, so that each can be checked on its own.
      - Change
      - Why no output can differ
    * - 1
-     - The core reset opens the bank timers' clock gate.
-     - It is B0's function, which the sign-off rtl check accepted. The timers
-       reset through that gate, so without it they kept their counts from an
-       unknown start. This step is the reference of the proofs below.
+     - The core reset, registered, opens the bank timers' clock gate.
+     - It is B0's function, taken an edge late. The timers reset through that
+       gate, so without it they kept their counts from an unknown start. With
+       the registered reset they clear from the second edge of a reset. After
+       a one-edge reset they run out by themselves within 127 edges, inside the
+       fetch hold, during which no pick is made. This step is the reference of
+       the proofs below.
    * - 2
      - ``lap``, ``requested`` and ``filled`` are clocked by 64 gates, one for
        each group of eight slots, opened by a take, fill or acceptance in the
@@ -629,8 +684,20 @@ before it, so that each can be checked on its own.
        its budget, so it is argued here, and the bench's refresh run checks
        every request edge around the gaps at two timing settings.
 
-The enables of steps 2, 3, 5 and 6 stay off the paths that the ports see, and
+   * - 7
+     - The register block's counters clear, and their gates open, on
+       ``counter_clear``, the core reset registered, in place of ``rst_n``.
+     - A counter now clears at the edge after each reset edge instead of at
+       it, so at the first edge after the reset at the latest, and holds its
+       value during the reset's first edge. No access is carried out during a
+       core reset or at the edge after it, and the increments are held at zero
+       through the reset, so every read returns what it did. Argued here, and
+       backed by the locked testbench's core resets and register reads and the
+       four-state check.
+
+The enables of steps 2, 3, 5, 6 and 7 stay off the paths that the ports see, and
 no stage is added anywhere, so no return, request or cell moves by a cycle.
-Step 5 takes the reset an edge late because the ``rst_n`` input, with its
-360 ps outside, reached the slot gates 37 ps late in a first layout where it
-went to their enables directly.
+Steps 1, 5 and 7 take the reset an edge late because a gate's enable is
+clocked early in the tree, and the ``rst_n`` input, with its 360 ps outside,
+reached the slot gates 37 ps late, and the register block's counter gates up to
+17 ps late, in layouts where it went to their enables directly.
