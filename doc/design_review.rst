@@ -59,7 +59,7 @@ from a second reading of the plan and the requirements.
      - ``refresh480`` (no error cell), ``refresh256`` (error cells only for
        decisions near a gap); the refresh bench's ``disable`` run (a disable
        at each of a gap's last edges with entries waiting), in A0's and C0's
-       sign-off
+       sign-off configurations and ``make refresh-bench``
    * - R5
      - The early macro clock was charged to no budget, and at FF it shrinks
        below B0's hold need on short write-data paths.
@@ -131,7 +131,8 @@ from a second reading of the plan and the requirements.
      - ``refresh480`` and every run's refresh checks (period, width, offsets,
        no request in the gap); the refresh bench's ``restart`` run (each
        channel's first gap after a restart, its length and offset, offset 0
-       included), in A0's and C0's sign-off configurations and ``make refresh-bench``
+       included), in A0's and C0's sign-off configurations and
+       ``make refresh-bench``
    * - C2
      - A core reset during a register access lets ``reg_ack`` read 1, 0, 1,
        so the host takes the previous read's data for the next read.
