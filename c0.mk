@@ -47,8 +47,8 @@ check-flow-c0: c0
 # The b0 part is left out. It is a dry run of B0's limits on an A0 layout,
 # while C0's flow and sign-off work to those limits themselves. C0 keeps A0's
 # core, which was sized for A0's cells at 66%, and its cells fill more of it.
-# That and the skew at SS are misses that the README lists.
-C0_KNOWN_MISSES ?= utilization slow_clk_skew
+# That is a miss that the README lists.
+C0_KNOWN_MISSES ?= utilization
 
 check-targets-c0:
 	python3 scripts/check_targets.py outline vt hold_buffers clock --def $(C0_DEF) \
