@@ -1501,6 +1501,7 @@ module pfb_tb;
 
   // The gaps follow a count of enabled edges; a change of T_REFI or T_RFC starts a new group whose phase is
   // taken from its first gap. Before any enable, the first gap must start where the enable edge puts it.
+  // A group's start phase inside the gap, other than its first edge, is outside it: the first gap is whole.
   function automatic void analyze_refresh();
     bit enabled [$];
     longint switch_at [$];
@@ -1518,6 +1519,7 @@ module pfb_tb;
     timing_t t;
     longint e;
     longint phase;
+    longint skip_left [4];
     bit now;
     int k;
 
@@ -1589,13 +1591,23 @@ module pfb_tb;
       end
       count = count_at_start;
 
+      // a start phase past the gap's first edge shows no gap until the phase has left it
+      for (int c = 0; c < 4; c++) begin
+        phase = (count_at_start - offset[c] - delta) % t.t_refi;
+        if (phase < 0)
+          phase += t.t_refi;
+        skip_left[c] = (phase > 0 && phase < t.t_rfc) ? t.t_rfc - phase : 0;
+      end
+
       for (int x = from; x < group_end; x++) begin
         e = record.t0 + x;
         for (int c = 0; c < 4; c++) begin
           phase = (count - offset[c] - delta) % t.t_refi;
           if (phase < 0)
             phase += t.t_refi;
-          expect_level[c] = enabled[x] && phase < t.t_rfc;
+          expect_level[c] = enabled[x] && phase < t.t_rfc && skip_left[c] == 0;
+          if (enabled[x] && skip_left[c] > 0)
+            skip_left[c]--;
         end
         if (!near_switch[x] && (have_delta || strict) && record.level[x] != expect_level) begin
           mismatches++;
