@@ -53,9 +53,11 @@ from a second reading of the plan and the requirements.
      - high
      - Refresh gaps in the block with picks stopped tRC early and resumed
        from the gap's last edge, also across a disable; the LATENCY from
-       which a decision with no older entry of its channel or its bank
-       waiting is never lost (472) and the least loss below it are stated;
-       ``memN_refresh`` tells the controller (C1).
+       which a decision that arrives in its channel's closure, with no older
+       entry of its channel or its bank waiting, is never lost (472), the
+       least loss below it, and the loss at any LATENCY of a decision held
+       back before the closure are stated; ``memN_refresh`` tells the
+       controller (C1).
      - ``refresh480`` (no error cell), ``refresh256`` (error cells only for
        decisions near a gap); the refresh bench's ``disable`` run (a disable
        at each of a gap's last edges with entries waiting), in A0's and C0's

@@ -194,6 +194,10 @@ refresh intervals, in its sustained workload (banks in strict turn) and its
 random spread (banks drawn at random). At 48 entries, the smallest depth that
 the requirements accept, they ask for one fetch every four cycles. Each channel
 then sees about 12 entries, still more than the 8.5 banks that tFAW needs.
+The workload's figure depends on how its strict turn of banks lines up with
+each channel's restart after a refresh gap, so a schedule moved by one edge
+can shift it by a third. The random spread has no such alignment and is the
+figure to compare designs by.
 
 .. list-table::
    :header-rows: 1
@@ -253,16 +257,25 @@ held at the gap's last phase.
 Loss-free latency
 ~~~~~~~~~~~~~~~~~
 
-A decision that arrives just as its channel stops picking can be picked only
-after the gap, ``T_RC`` + ``T_RFC`` + 1 cycles later, and it must be picked by
-cycle *t* + L - ``FETCH_GUARD`` - 2. A decision is therefore not lost to
-refresh when
+A decision that arrives once its channel has stopped picking can be picked
+only after the gap, ``T_RC`` + ``T_RFC`` + 1 cycles after the stop, and it must
+be picked by cycle *t* + L - ``FETCH_GUARD`` - 2. Such a decision is not lost
+to refresh when
 
   L >= T_RC + T_RFC + FETCH_GUARD + 4
 
 which with the reset values is 51 + 385 + 32 + 4 = 472, within the 480 maximum,
 as long as no older entry of its channel and no entry for its own bank waits
-through the gap with it. Entries that do wait together can be lost at any
+through the gap with it. A decision that arrives earlier but cannot be picked
+before the stop waits through the gap with an earlier deadline, and can be lost
+at any LATENCY. It is held back when its bank is within ``T_RC`` of an earlier
+transfer, when ``T_RRD_S``, ``T_RRD_L`` or ``T_FAW`` holds the channel, or when
+the channel picks an older entry. For example, with the reset values and
+LATENCY 480, take a decision 64 cycles before the gap for a bank that
+transferred 96 cycles before it. It could be picked from 48 cycles before the
+gap, but the channel stops 53 cycles before it. Its last pick cycle is 382
+cycles into the gap, two cycles before the channel picks again, so it leaves
+as an error cell although it is alone on its channel. Entries that wait together can also be lost at any
 LATENCY, because after the gap the channel picks at most once every four
 cycles, four times per ``T_FAW`` and once per bank per ``T_RC``. For example,
 two decisions for one bank that both wait through the closure transfer at least
@@ -273,12 +286,14 @@ Below 472, in each refresh interval, the decisions of the refreshing channel
 that arrive during the first D = T_RC + T_RFC + FETCH_GUARD + 4 - L cycles of
 its closure miss their fetch and leave as error cells, and others may be lost
 as above. At LATENCY 256, D is 216 cycles, so with decisions spread evenly over
-the channels at least 216 / 4 = 54 error cells per channel gap, or 216 per
-8,580 decisions (2.5%) at one decision per cycle. These figures count only the
-loss to refresh, with an offered load that the channels can otherwise fetch.
-The fine-granularity refresh mode of the DDR4 SDRAM standard (tRFC4 of 160 ns,
-176 cycles, and tREFI of 1.95 us, 2,145 cycles) brings the loss-free latency
-down to 263.
+the channels at least 216 / 4 = 54 error cells per channel gap, or at least 216
+per 8,580 decisions (2.5%) at one decision per cycle. These figures count only
+the loss to refresh, with an offered load that the channels can otherwise
+fetch. The fine-granularity refresh mode of the DDR4 SDRAM standard (tRFC4 of
+160 ns, 176 cycles, and tREFI of 1.95 us, 2,145 cycles) brings the latency from
+which a decision that arrives in the closure is not lost down to 263. Decisions
+held back before the stop are lost there the same way, for example under one
+decision in three spread evenly over the 64 banks.
 
 The controller refreshes in the block's gap and may postpone up to eight of its
 own refreshes to follow it, so it can fall in with the block's schedule after
