@@ -302,9 +302,12 @@ included, is ``T_RFC`` enabled edges long.
 
 No request is presented while ``memN_refresh`` is high. With ``memN_ready``
 held high, no transfer happens within ``T_RC`` edges before ``memN_refresh``
-rises, also where it rises at an enable, so every row can be closed in time. A
-request that is already waiting stays at the port until the controller takes
-it, which may then fall inside the gap.
+rises, also where it rises at an enable, so every row can be closed in time.
+For a first gap after a taken write to ``T_REFI`` or ``T_RFC`` this follows
+from ``IDLE``, which stays low until ``T_RC`` edges have passed since the last
+transfer (see Static registers and idle). A request that is already waiting
+stays at the port until the controller takes it, which may then fall inside
+the gap.
 
 Fetch guard
 ~~~~~~~~~~~
@@ -538,7 +541,12 @@ Static registers and idle
 ``LATENCY``, ``FETCH_GUARD`` and the timing registers are static. A write to one
 of them is taken only while ``ENABLE`` is 0 and ``IDLE`` is 1; otherwise it is
 acknowledged and ignored. ``IDLE`` is 1 when no slot is present, the window and
-the return queue are empty and no request is waiting or on its way to a port.
+the return queue are empty, no request is waiting or on its way to a port, and
+``T_RC`` edges have passed since the last transfer on any channel. The last
+condition keeps a first refresh gap that starts at the next enable clear of
+that transfer (see Refresh gap). It compares with the ``T_RC`` in force, so a
+write that raises ``T_RC`` can drop ``IDLE`` again until the new value has
+passed, and static writes in that time are ignored.
 A return that fails the check never enters the queue, so returns of requests
 from before a core reset do not make the block busy. ``CONTROL`` can be written
 at any time. ``T_REFI`` must exceed ``T_RFC`` +

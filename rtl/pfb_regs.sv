@@ -66,13 +66,30 @@ module pfb_regs (
   localparam logic [3:0] COUNTER_PAGE = 4'h1;
 
   // Idle
-  logic idle;
+  // A taken write to T_REFI or T_RFC can put a channel's first gap at the
+  // enable that follows it, so the block is not idle until T_RC edges have
+  // passed since the last transfer on any channel. The count starts at the
+  // edge after the transfer, where accept_valid shows it, and stops at its
+  // top, which is the largest T_RC.
+  logic [6:0] since_transfer;
+  logic       idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      since_transfer <= '1;
+    end else if (|accept_valid) begin
+      since_transfer <= '0;
+    end else if (since_transfer != '1) begin
+      since_transfer <= since_transfer + 7'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle <= 1'b1;
     end else begin
-      idle <= slots_empty & retq_empty & window_empty & ~|grant_pending & ~|request_waiting;
+      idle <= slots_empty & retq_empty & window_empty & ~|grant_pending & ~|request_waiting &
+              (since_transfer >= t_rc);
     end
   end
 

@@ -28,7 +28,8 @@ four-state-more-c0:
 EXTRA_BENCH = python3 scripts/run_bench.py --top $(DESIGN) --cells $(PLATFORM_DIR)/verilog/stdcell --macros tb/macros \
   --simulator '$(SIMULATOR_COMMAND)'
 REFRESH_BENCH = $(EXTRA_BENCH) --testbench tb/pfb_tb_pkg.sv tests/bench/pfb_refresh_tb.sv --testbench-top pfb_refresh_tb \
-  --plusargs '+test=restart +seed=1' --plusargs '+test=disable +seed=2'
+  --plusargs '+test=restart +seed=1' --plusargs '+test=disable +seed=2' \
+  --plusargs '+test=idle +seed=3'
 C0_BENCH = $(EXTRA_BENCH) --testbench tb/pfb_tb_pkg.sv tests/bench/pfb_c0_tb.sv --testbench-top pfb_c0_tb \
   --plusargs '+test=groups +seed=1' --plusargs '+test=window +seed=2' --plusargs '+test=reset +seed=3' \
   --plusargs '+test=refresh +seed=4'

@@ -1,4 +1,4 @@
-// Extra bench of pfb: refresh gaps after a restart and around a disable, against a schedule of enabled edges
+// Extra bench of pfb: refresh gaps after a restart, around a disable and at an enable after a static write
 `timescale 1ns/1ps
 
 module pfb_refresh_tb;
@@ -150,6 +150,7 @@ module pfb_refresh_tb;
   longint transfer_edges [4][$];
   logic [3:0] transfer_bank [4][$];
   longint presented_for [longint];
+  longint transfer_for [longint];
   logic [3:0] last_valid;
   logic [26:0] last_addr [4];
   logic [10:0] last_tag [4];
@@ -176,6 +177,8 @@ module pfb_refresh_tb;
   longint waiting [4][$];
   longint marker_from = -1;
   longint marker_to = -1;
+  bit [3:0] marker_mask = 4'b1111;
+  logic [63:0] planned [longint];
   bit intake_view = 1'b0;
   longint view_switch_edge = -1;
   bit view_switch_to = 1'b0;
@@ -220,6 +223,8 @@ module pfb_refresh_tb;
     offered.delete();
     taken.delete();
     presented_for.delete();
+    transfer_for.delete();
+    planned.delete();
     controls.delete();
     cnt_cells = 0;
     restart_pending = 1'b1;
@@ -297,6 +302,10 @@ module pfb_refresh_tb;
   endfunction
 
   function automatic void on_transfer(int c, longint a);
+    longint t;
+    t = decision_of(last_tag[c], a);
+    if (t >= 0)
+      transfer_for[t] = a;
     transfer_edges[c].push_back(a);
     transfer_bank[c].push_back(last_addr[c][3:0]);
     jedec[c].transfer(a, last_addr[c], 1'b1, timing);
@@ -342,14 +351,16 @@ module pfb_refresh_tb;
   // stimulus for the next edge
   // The host counts an offer as taken by the intake it expects, so that
   // about backlog_cap entries wait on each channel.
-  function automatic void offer(longint e, int c);
-    logic [63:0] w;
-    w = word_for(c);
+  function automatic void offer_word(longint e, logic [63:0] w);
     offered[e] = w;
     dec_valid = 1'b1;
     dec_data = w;
     if (intake_view)
-      waiting[c].push_back(e);
+      waiting[w[1:0]].push_back(e);
+  endfunction
+
+  function automatic void offer(longint e, int c);
+    offer_word(e, word_for(c));
   endfunction
 
   function automatic void drive(longint n);
@@ -363,10 +374,12 @@ module pfb_refresh_tb;
     dec_valid = 1'b0;
     dec_data = '0;
     if (rst_n === 1'b1 && core_reset_left == 0) begin
-      if (e >= marker_from && e <= marker_to) begin
-        c = 0;
-        for (int k = 1; k < 4; k++)
-          if (waiting[k].size() < waiting[c].size())
+      if (planned.exists(e)) begin
+        offer_word(e, planned[e]);
+      end else if (e >= marker_from && e <= marker_to) begin
+        c = -1;
+        for (int k = 0; k < 4; k++)
+          if (marker_mask[k] && (c < 0 || waiting[k].size() < waiting[c].size()))
             c = k;
         offer(e, c);
       end else if (feeding) begin
@@ -558,7 +571,17 @@ module pfb_refresh_tb;
     end while (read_value[0] !== 1'b1);
   endtask
 
-  // all requests out and every cell left
+  function automatic longint last_transfer(longint limit);
+    longint last;
+    last = -1;
+    for (int c = 0; c < 4; c++)
+      for (int j = 0; j < transfer_edges[c].size(); j++)
+        if (transfer_edges[c][j] <= limit && transfer_edges[c][j] > last)
+          last = transfer_edges[c][j];
+    return last;
+  endfunction
+
+  // all requests out, every cell left and IDLE back after the last transfer
   task automatic drain();
     longint last_offer;
     feeding = 1'b0;
@@ -568,6 +591,7 @@ module pfb_refresh_tb;
       if (t > last_offer)
         last_offer = t;
     wait_until(last_offer + latency + 40);
+    wait_until(last_transfer(edge_n) + timing.t_rc + 4);
   endtask
 
   // ------------------------------------------------------------------
@@ -1095,6 +1119,7 @@ module pfb_refresh_tb;
     int drops;
     int never;
     int fetches;
+    int late;
     decisions = 0;
     drops = 0;
     never = 0;
@@ -1108,6 +1133,10 @@ module pfb_refresh_tb;
     fetches = 0;
     for (int c = 0; c < 4; c++)
       fetches += transfer_edges[c].size();
+    late = 0;
+    foreach (transfer_for[t])
+      if (transfer_for[t] >= t + latency - 1)
+        late++;
     expect_read(A_STATUS, 1, "STATUS (IDLE)");
     expect_read(8'h10, decisions, "CNT_DECISIONS");
     expect_read(8'h11, cnt_cells, "CNT_CELLS");
@@ -1115,7 +1144,7 @@ module pfb_refresh_tb;
     expect_read(8'h13, 0, "CNT_WINDOW_FULL");
     expect_read(8'h14, never, "CNT_GUARD_DROPS");
     expect_read(8'h15, fetches, "CNT_FETCHES");
-    expect_read(8'h16, 0, "CNT_LATE_ACCEPTS");
+    expect_read(8'h16, late, "CNT_LATE_ACCEPTS");
     expect_read(8'h17, 0, "CNT_RET_WRITTEN");
     expect_read(8'h1B, drops, "CNT_DISABLED_DROPS");
     $display("NOTE epoch %0d: decisions %0d dropped while disabled %0d fetches %0d guard drops %0d, CONTROL writes %0d",
@@ -1285,6 +1314,170 @@ module pfb_refresh_tb;
     disable_epoch(refresh_timing(127, 400, 60), 10, cuts, -1, 4'b1111);
   endtask
 
+  // idle: a T_RFC write as the block empties, and channel 0's gap at the enable
+  localparam int BURST = 5;
+  localparam int IDLE_T_RFC = 250;
+  localparam int IDLE_TRIES = 3;
+
+  longint burst_start = -1;
+  longint first_try_edge = -1;
+
+  // One try at the T_RFC write, landing no earlier than edge `from`, with the
+  // enable right behind it. A register access takes about 90 edges, so a read
+  // between the two would push the enable past T_RC even where the write was
+  // taken too early. The read-back comes after the enable instead, and a try
+  // that was not taken is undone in the bench's schedule.
+  task automatic try_refresh_write(longint from, output bit written);
+    timing_t previous;
+    longint edge_before;
+    longint raised;
+    do
+      @(negedge reg_clk);
+    while (landing_edge() < from || !landing_sure);
+    if (first_try_edge < 0)
+      first_try_edge = landing_edge();
+    handshake(1'b1, A_T_RFC, IDLE_T_RFC);
+    raised = req_edge_seen;
+
+    previous = timing;
+    edge_before = restart_edge;
+    timing.t_rfc = IDLE_T_RFC;
+    restart_pending = 1'b1;
+    restart_edge = edge_n;
+    set_enable(1'b1);
+
+    access(1'b0, A_T_RFC, '0);
+    written = read_value == IDLE_T_RFC;
+    if (!written) begin
+      $display("NOTE T_RFC write raised at edge %0d not taken, T_RFC reads %0d", raised, read_value);
+      timing = previous;
+      restart_edge = edge_before;
+      controls[$].restart = 1'b0;
+      controls[$].timing = previous;
+    end
+  endtask
+
+  task automatic run_idle();
+    logic [63:0] word;
+    logic [3:0] bank;
+    longint rise;
+    longint aimed;
+    longint w;
+    int last_first;
+    bit written;
+    core_reset(16);
+    wait_until(t0 + HOLD_EDGES + 8);
+    program_registers(480, 0, refresh_timing(120, 1000, 200));
+
+    // Markers go to channel 3 only, which stays clear of its gaps here, so
+    // that channel 0 carries the burst alone.
+    marker_mask = 4'b1000;
+    set_enable(1'b1);
+
+    // landing offset from channel 0's first gap
+    do
+      @(posedge clk);
+    while (!refresh_before[0]);
+    rise = last_edge - run_length(0, last_edge, -1) + 1;
+    land_offset += int'(rise - first_gap_offset(0, timing) - controls[$].aimed);
+
+    // The disable lands on the burst's last decision, so that no decision
+    // taken after the burst keeps the block busy past its last transfer.
+    do
+      @(negedge reg_clk);
+    while (landing_edge() < rise + timing.t_rfc + BURST || !landing_sure);
+    aimed = landing_edge();
+    burst_start = aimed - (BURST - 1);
+    bank = 4'(rng.below(16));
+    for (int k = 0; k < BURST; k++) begin
+      word = word_for(0);
+      word[5:2] = bank;
+      planned[burst_start + k] = word;
+    end
+    $display("NOTE burst of %0d decisions for channel 0, bank %0d, from edge %0d, gap from edge %0d", BURST, bank,
+             burst_start, rise);
+    control_now(1'b0, aimed, 6);
+
+    // The last cell leaves at edge aimed + L and IDLE can follow two edges
+    // later, so the first try is aimed just past that.
+    written = 1'b0;
+    for (int k = 1; k <= IDLE_TRIES && !written; k++) begin
+      if (k == 1) begin
+        try_refresh_write(aimed + latency + 4, written);
+      end else begin
+        set_enable(1'b0);
+        wait_idle();
+        try_refresh_write(0, written);
+      end
+      if (written)
+        $display("NOTE T_RFC write taken at try %0d, enable at edge %0d", k, controls[$].aimed);
+    end
+    if (!written) begin
+      fail($sformatf("bench: T_RFC write of %0d not taken in %0d tries", IDLE_T_RFC, IDLE_TRIES));
+      return;
+    end
+
+    // every channel's first gap after the restart
+    w = controls[$].aimed;
+    last_first = 0;
+    for (int c = 0; c < 4; c++)
+      if (first_gap_offset(c, timing) > last_first)
+        last_first = first_gap_offset(c, timing);
+    wait_until(w + last_first + timing.t_rfc + 60);
+    drain();
+    check_epoch(1'b0);
+    check_idle_run();
+    final_check();
+  endtask
+
+  // The general rule check covers the rise at the enable. Here the run must
+  // show that rise, the late accept that ends the burst, and a transfer
+  // shortly before the edge that the first write was aimed at.
+  function automatic void check_idle_run();
+    longint w;
+    longint last_channel;
+    longint last_any;
+    longint late_decision;
+    int x;
+    w = -1;
+    foreach (switches[k])
+      if (switches[k].value && switches[k].restart && switches[k].w > burst_start)
+        w = switches[k].w;
+    if (burst_start < 0 || w < 0) begin
+      fail("coverage: no enable restarted the phase after the burst");
+      return;
+    end
+
+    x = int'(w - t0);
+    if (!level[0][x] || level[0][x - 1])
+      fail($sformatf("coverage: memN_refresh of channel 0 does not rise at the enable at edge %0d", w));
+    last_channel = -1;
+    for (int j = 0; j < transfer_edges[0].size(); j++)
+      if (transfer_edges[0][j] <= w)
+        last_channel = transfer_edges[0][j];
+    last_any = last_transfer(w);
+    $display("NOTE channel 0: memN_refresh rises at the enable at edge %0d, %0d edges after the channel's last transfer (edge %0d) and %0d after the last on any channel (edge %0d), T_RC %0d",
+             w, w - last_channel, last_channel, w - last_any, last_any, timing.t_rc);
+
+    late_decision = burst_start + BURST - 1;
+    if (!transfer_for.exists(late_decision))
+      fail($sformatf("coverage: the decision of edge %0d, last of the burst, never transferred", late_decision));
+    else if (transfer_for[late_decision] < late_decision + latency - 1)
+      fail($sformatf("coverage: the decision of edge %0d transferred at edge %0d, before its exit read", late_decision,
+                     transfer_for[late_decision]));
+    else
+      $display("NOTE the burst ends with a late accept at edge %0d, decision of edge %0d", transfer_for[late_decision],
+               late_decision);
+
+    last_any = last_transfer(first_try_edge);
+    if (first_try_edge < 0 || last_any < first_try_edge - (timing.t_rc + 40))
+      fail($sformatf("coverage: no transfer in the %0d edges before edge %0d, where the first T_RFC write was aimed",
+                     timing.t_rc + 40, first_try_edge));
+    else
+      $display("NOTE first T_RFC write aimed at edge %0d, %0d edges after the last transfer", first_try_edge,
+               first_try_edge - last_any);
+  endfunction
+
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "restart";
@@ -1309,6 +1502,7 @@ module pfb_refresh_tb;
     case (test)
       "restart": run_restart();
       "disable": run_disable();
+      "idle": run_idle();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
