@@ -123,7 +123,7 @@ export PFB_SRAM_CHAIN_DELAY = 70
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export POST_GLOBAL_ROUTE_TCL = $(PFB_FLOW)/route_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PFB_FLOW)/route_slew.tcl
 
 # final reports
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
