@@ -90,21 +90,62 @@ proc clock_pins {names} {
     return $count
 }
 
+# scan_en is a constant in both modes, so the timer gives its nets no
+# transition, while sign-off holds them to the limit as well. Transitions are
+# judged and repaired with the port let go, and timing with it held.
+proc free_scan_en {} {
+    foreach mode $::modes {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+}
+
+proc hold_scan_en {} {
+    foreach {mode value} {func 0 shift 1} {
+        set_mode $mode
+        set_case_analysis $value [get_ports scan_en]
+    }
+}
+
 proc report_misses {label} {
     set total 0
+    set lines {}
     foreach scene $::scenes {
         set hold [llength [violators $scene -min_delay]]
+        incr total $hold
+        dict set lines $scene [list $hold [worst_slack -min -scene $scene] [worst_slack -max -scene $scene]]
+    }
+    free_scan_en
+    foreach scene $::scenes {
         set slew_pins [violators $scene -max_slew]
         set slew [llength $slew_pins]
-        incr total [expr {$hold + $slew}]
+        incr total $slew
+        lassign [dict get $lines $scene] hold hold_worst setup_worst
         set line [format "round %s %-8s %-10s hold %5d endpoints (worst %6.1f ps), slew %4d pins, setup worst %7.1f ps,\
-            %d slew pins on clock nets" $::round $label $scene $hold [worst_slack -min -scene $scene] $slew \
-            [worst_slack -max -scene $scene] [clock_pins $slew_pins]]
+            %d slew pins on clock nets" $::round $label $scene $hold $hold_worst $slew $setup_worst \
+            [clock_pins $slew_pins]]
         puts $line
         puts $::summary $line
     }
+    hold_scan_en
     flush $::summary
     return $total
+}
+
+# Nets with a pin over the transition limit, scan_en's included
+proc slow_nets {} {
+    free_scan_en
+    set names {}
+    foreach scene $::scenes {
+        foreach name [violators $scene -max_slew] {
+            set pin [get_pins -quiet $name]
+            if {$pin ne ""} {
+                dict set names [get_full_name [get_nets -of_objects $pin]] 1
+            }
+        }
+    }
+    hold_scan_en
+    dict keys $names
 }
 
 # The worst paths of what is left, for reading
@@ -226,7 +267,9 @@ foreach scene $scenes {
 remove_fillers
 global_route -start_incremental
 
+free_scan_en
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+hold_scan_en
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations $::env(ECO_HOLD_ITERATIONS) \
     -verbose {*}$::env(ECO_HOLD_OPTIONS)
 report_misses repaired
@@ -316,6 +359,20 @@ foreach net [$block getNets] {
         dict set reroute $name 1
     }
 }
+# A net that still breaks the limit after the repair is slow by its route,
+# not its cells: it goes to the upper layers, clock nets too, since the tree's
+# wires are not part of what B0 keeps.
+set slow [slow_nets]
+if {[llength $slow] > 0} {
+    {*}$::env(ECO_UPPER_LAYERS) [get_nets $slow]
+    foreach name $slow {
+        dict set reroute $name 1
+    }
+}
+set line "round $round moves [llength $slow] nets to the upper layers: [lrange $slow 0 9]"
+puts $line
+puts $summary $line
+
 foreach name [dict keys $reroute] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
