@@ -24,6 +24,9 @@ B0_TOUCH_SHARE = 0.03
 # pads only the ends that miss, keeps the logic and moves no cell itself.
 B0_HOLD_OPTIONS = -hold_missed_only -skip_cell_moves
 B0_OPT_CONFIG = -keep_logic 1
+# Nets that the repair leaves over the transition limit are routed again on
+# M5 to M7, whose wires are wider and faster.
+B0_UPPER_LAYERS = set_net_routing -layers M5-M7
 B0_SDC := constraints/pfb_b0_func.sdc constraints/pfb_b0_shift.sdc
 B0_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 # The reset ECO's pick of a reset net: wire cost in ps per um and radius in um
@@ -42,7 +45,7 @@ B0_EXTRACT_INPUTS := eco/extract.tcl
 B0_FOUR_STATE_INPUTS := eco/four_state.tcl $(word 1,$(B0_SDC)) tools/eco.mk
 B0_ROUND_INPUTS := eco/b0_round.tcl $(B0_SDC) $(SDC) $(SHIFT_SDC) tools/eco.mk
 B0_SETTINGS = $(THREADS) $(B0_HOLD_MARGIN) $(B0_SLEW_MARGIN) $(B0_HOLD_ITERATIONS) $(B0_TOUCH_SHARE) \
-  $(B0_HOLD_OPTIONS) $(B0_OPT_CONFIG)
+  $(B0_HOLD_OPTIONS) $(B0_OPT_CONFIG) $(B0_UPPER_LAYERS)
 
 $(B0_STAMPS)/extract.sha: FORCE
 	@mkdir -p $(@D)
@@ -106,7 +109,7 @@ B0_ROUND = env -u SCAN_EN_FREE PLATFORM_DIR=$(PLATFORM_DIR) ECO_THREADS=$(THREAD
   ECO_SDC_FUNC=$(word 1,$(B0_SDC)) ECO_SDC_SHIFT=$(word 2,$(B0_SDC)) \
   ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN) ECO_SLEW_MARGIN=$(B0_SLEW_MARGIN) \
   ECO_HOLD_ITERATIONS=$(B0_HOLD_ITERATIONS) ECO_TOUCH_SHARE=$(B0_TOUCH_SHARE) \
-  ECO_HOLD_OPTIONS="$(B0_HOLD_OPTIONS)" ECO_OPT_CONFIG="$(B0_OPT_CONFIG)" \
+  ECO_HOLD_OPTIONS="$(B0_HOLD_OPTIONS)" ECO_OPT_CONFIG="$(B0_OPT_CONFIG)" ECO_UPPER_LAYERS="$(B0_UPPER_LAYERS)" \
   $(LAYPNR) -no_init -no_splash -exit eco/b0_round.tcl
 
 $(B0_WORK)/round1.odb: $(B0_WORK)/start.spef $(B0_STAMPS)/round.sha $(B0_LIBERTY)/done
