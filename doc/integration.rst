@@ -141,7 +141,7 @@ these M9 straps on a 40 um grid. Each grid point from x 20 to 300 um and y 20
 to 180 um feeds the strap of each net nearest to it, 40 points a net. Each
 macro is taken at its Liberty power from the sign-off power run (about 3.1 mW)
 plus the specification's 3.5 mW for a 64x256 or 2 mW for a 256x64
-(specification, Power grid). That counts the macros twice, 149.4 mW for the
+(specification, Power grid). That counts the macros twice, 152.1 mW for the
 whole block, so the drop is more pessimistic than the specification asks. The
 limit of 2% per rail is the block's own drop.
 The top's grid and bumps add their drop to it, so the top must share the
@@ -149,14 +149,14 @@ chip's IR budget out between its own grid and the block's, and feed the block
 at least as well as this model does. The measured drop per rail is recorded in
 the README and the run records.
 
-For the chip's power budget, take 93.5 mW for the block, A0 or B0 alike. That
-is 33.5 mW in the standard cells and 60 mW for the eighteen macros at the
+For the chip's power budget, take 96.3 mW for the block, A0 or B0 alike. That
+is 36.3 mW in the standard cells and 60 mW for the eighteen macros at the
 specification's figures. The cell power comes from the sign-off power run on
 the routed netlist with extracted parasitics, at the typical corner (TT,
 0.7 V, 25 C). Its activity is that of the testbench's sustained workload (run
 ``test=workload``), simulated on the routed netlist with ``clk`` at 1.1 GHz
 over the whole run of 18.6 us, with no glitches counted. The sign-off report's
-own figure of 149.4 mW counts every macro twice and is not the block's power.
+own figure of 152.1 mW counts every macro twice and is not the block's power.
 The run record Power by cell group gives the breakdown.
 
 Clocks
@@ -464,11 +464,11 @@ differs from A0's and B0's, so the top must be timed again with C0's views.
      - 10 ps, 90 ps everywhere
      - the same, met by C0's own flow
    * - Standard-cell power at TT on the workload
-     - 33.5 mW
+     - 36.3 mW
      - 27.6 mW
    * - Block power for the chip's budget, macros at the specification's
        figures
-     - 93.5 mW
+     - 96.3 mW
      - 87.6 mW
    * - Database
      - A0's routed database after the ECO

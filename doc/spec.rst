@@ -609,7 +609,8 @@ fixed the one net that sign-off found above 90 ps. Keeping the placer's trial
 buffers made it worse (29.45 mW in an earlier trial, against 28.40 mW in run
 c0-k0 with the same RTL and none kept), and with timing-driven placement off,
 setup repair at placement took 31,000 buffers. The net result
-is 27.62 mW, 0.79 mW over the goal, which stays open as the pending item of
+is 27.61 mW in the layout of record on the mended refresh schedule (27.62 mW
+before it), 0.78 mW over the goal, which stays open as the pending item of
 C0's sign-off.
 
 Two more fixes were tried and set aside. The arrival register behind clock
@@ -623,8 +624,9 @@ later revision.
 Setup margin
 ~~~~~~~~~~~~
 
-The layout of record has +17.2 ps of setup slack at SS, against A0's
-+43.0 ps, so C0 gives up 25.8 ps. It buys nothing measurable: the earlier
+The layout of record has +27.2 ps of setup slack at SS, against A0's
++38.9 ps, so C0 gives up 11.7 ps (25.8 ps before the refresh schedule was
+mended). It buys nothing measurable: the earlier
 layouts with the same function had +40 to +45 ps and drew 0.5 to 0.8 mW more,
 but their difference lies in the placement draw and not in a setting that
 traded slack for power. The power recovery on global routes, which would

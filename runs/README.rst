@@ -218,11 +218,42 @@ decided.
      - 
      - 0
      - 69.1%
+   * - a0-r3
+     - 80
+     - final: the mended refresh schedule, ``IDLE`` held for ``T_RC``
+     - 113,412
+     - +39.0 (sign-off)
+     - 0
+     - 7.7 at FF (sign-off)
+     - 
+     - 0
+     - 66.6%
+   * - a0-r4
+     - 80
+     - final: transitions repaired again after the timing repair on global
+       routes; A0's layout, SIGNOFF PASS
+     - 113,426
+     - +38.9 (sign-off)
+     - 0
+     - 13.4 / 7.7 (sign-off)
+     - 
+     - 0
+     - 66.5%
+   * - c0-16
+     - 80
+     - final: C0 on the mended refresh schedule; C0's layout
+     - 134,887
+     - +27.2 (sign-off)
+     - 0
+     - 21.7 / 7.1 (sign-off)
+     - 
+     - 0
+     - 69.1%
 
 The routed picture ``pfb_final.png`` is made by ``flow/picture.tcl`` from the
-final DEF of c5 in the sign-off run (``make`` writes it to
-``build/pfb/final/pfb.png``). It is the same picture as c4's, since the
-picture leaves out the M9 straps.
+final DEF of a0-r4 (``make`` writes it to ``build/pfb/final/pfb.png``), and
+``pfb_c0_final.png`` from that of c0-16. The pictures leave out the M9
+straps.
 
 Records
 -------
@@ -261,3 +292,6 @@ Records
   sign-off
 - :doc:`signoff-1.1` ``make signoff`` of release 1.1 from a clean clone: A0
   and B0 signed off, C0 open on its power goal
+- :doc:`refresh` the mended refresh schedule: its three faults, the bench
+  runs before and after, the layouts a0-r1 to a0-r4 and c0-11 to c0-16, the
+  transition fixes of A0 and B0, and their sign-off
