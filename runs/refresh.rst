@@ -360,3 +360,7 @@ against release 1.1's 33.54 mW, C0's 27.61 mW against 27.62 mW
 (``runs/power.rst``). Most of A0's difference is in the placement and timing
 repair buffers: 1,724 more, at 12.01 mW against 9.76 mW. The own checks all passed on
 these layouts (README, Status). ``make views`` was not run on them.
+
+The CI script, run in a fresh clone of commit 4656c35 with an empty build
+folder, passed in 21 min 53 s, and its A0, B0 and C0 DEFs were byte for byte
+those signed off above.
