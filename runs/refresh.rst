@@ -364,3 +364,45 @@ these layouts (README, Status). ``make views`` was not run on them.
 The CI script, run in a fresh clone of commit 4656c35 with an empty build
 folder, passed in 21 min 53 s, and its A0, B0 and C0 DEFs were byte for byte
 those signed off above.
+
+A0's targets and clock-net transitions
+--------------------------------------
+
+The target check on a0-r4's DEF (``scripts/check_targets.py`` with the
+outline, Vt, hold-buffer and clock items, run again on the same DEF for the
+README's table of targets):
+
+.. code-block:: text
+
+   PASS  aspect                 core 302.40 x 215.73 um, 1.402:1 (target 1.4:1 within 1%)
+   PASS  utilization            66.6% (cells, taps and macros over the core; target 66% within 2 points)
+   PASS  slvt_share             10314 of 113426 cells SLVT, 9.1% (limit 28%); LVT 12837, RVT 90275
+   PASS  hold_buffers           6768 cells named hold*, 543.5 of 16893.1 um2, 3.22% of the cell area (limit 7%)
+   PASS  slow_clk_skew          50.7 ps across the flops (limit 60)
+   PASS  slow_clk_macro_tap     18 macros at 297.1 to 328.5 ps, 85.8 ps before the mean flop (60 to 100)
+   PASS  fast_clk_skew          36.3 ps across the flops (limit 60)
+   PASS  fast_clk_macro_tap     18 macros at 180.8 to 204.8 ps, 49.7 ps before the mean flop (40 to 75)
+
+A0's sign-off holds every pin to 120 ps. The requirements hold clock nets to
+90 ps, and A0's SDC asks for it with ``set_max_transition 90 -clock_path
+[all_clocks]``. We read a0-r4's final database with sign-off's SS parasitics
+and ``constraints/pfb_func.sdc`` in the timer, and
+``report_check_types -max_slew -violators`` listed no pin. With the clock-path
+limit lowered to 50 ps it still listed none, although clock pins read up to
+90 ps, so the timer applies no clock-path limit, neither in the flow's repair
+nor in sign-off. With ``set_max_transition 90`` on the whole design it listed
+71 pins, the same count as B0's first ECO round, and one of them is on a clock
+net:
+
+.. code-block:: text
+
+   u_window.g_entry[1].u_gate.u_icg/SE    90.00   96.98   -6.98 (VIOLATED)
+   ...
+   clkbuf_leaf_0_u_return__00667_/A       90.00   90.06   -0.06 (VIOLATED)
+
+The other 70 are data pins, within A0's 120 ps. The clock pin's net,
+``clknet_2_0__f_u_return__00667_``, is a branch of the return path's gated
+clock and one of the two nets that B0's ECO routes on M5 to M7, and B0's
+sign-off at 90 ps everywhere passes. So A0 misses the clock-net limit by
+0.06 ps on one pin, and the miss stands in ``signoff/pending``. No project
+check measures clock-net transitions, and A0 was not laid out again for it.
