@@ -479,9 +479,10 @@ figures to the power that its power run already gives each macro from Liberty
 256x64. That counts the macros twice and is more pessimistic than the budget,
 and we keep it.
 
-With the macros at 3.5 and 2 mW the block draws 93.5 mW on 0.068 mm2
-(1.4 W/mm2) in the workload at TT, 33.5 mW of it in the standard cells. The
-drop analysis takes 149.4 mW (2.2 W/mm2). In both cases most of the drop is
+With the macros at 3.5 and 2 mW, A0 and B0 draw 96.3 mW on 0.068 mm2
+(1.4 W/mm2) in the workload at TT, 36.3 mW of it in the standard cells
+(record Power by cell group, runs a0-r4 and B0 on it). The drop analysis
+takes 152.1 mW (2.3 W/mm2). In both cases most of the drop is
 spreading from the bumps. M8 and M9 carry no signal and are nearly all metal:
 M8 and M9 straps are 2 um wide (both layers' maximum) with 1 um gaps. M5 to M7
 keep the kit's narrow straps, which take about 7%, 14% and 12% of those
@@ -531,10 +532,13 @@ every edge whether or not they are enabled.
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
-The breakdown of release 1.0.1's B0 power run (record Standard-cell power by
-unit, clocking and repair tree) shows where the 33.54 mW go. Flip-flops draw
-14.25 mW, nearly all of it at their clock pins. The 5,551 flops whose clock
-runs at every edge take 8.09 mW of that and 4.09 mW of the clock tree, while
+The breakdown of release 1.0.1's B0 power run shows where the 33.54 mW go.
+C0's plan was made from it, in the record Standard-cell power by unit,
+clocking and repair tree as committed in 8412180 (the same for B0 in release
+1.1). That record is now generated from the current layouts, so the figures
+here are taken from that commit. Flip-flops draw 14.25 mW, nearly all of it
+at their clock pins. The 5,551 flops whose clock runs at every edge take
+8.09 mW of that and 4.09 mW of the clock tree, while
 their outputs toggle 0.094 times a cycle on average. Among them, the slot
 table's ``lap``, ``requested``, ``filled`` and ``present`` (2,560 flops, 3.15 mW)
 hold for all but a few edges in a thousand. The window's row matrix has a single
