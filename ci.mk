@@ -5,7 +5,7 @@ B0_SIGNOFF_CONFIG := signoff/pfb_b0.toml
 C0_SIGNOFF_CONFIG := signoff/pfb_c0.toml
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-function-c0 ci-layout ci-early check-floorplan check-flow check-targets check-b0 signoff release power-table power-breakdown
+.PHONY: ci ci-function ci-function-c0 ci-layout ci-early check-floorplan check-flow check-targets check-clock-slew check-b0 signoff release power-table power-breakdown
 
 # RTL, testbench and the reference model. The sign-off command reads the
 # patched RTL that design.json names.
@@ -21,7 +21,7 @@ ci-function-c0: rtl-c0
 
 # the full-size flow and the B0 ECO, then their checks side by side
 ci-layout: final b0
-	$(MAKE) --no-print-directory -j 4 ci-early check-floorplan check-flow check-b0 equiv scan-shift four-state
+	$(MAKE) --no-print-directory -j 4 ci-early check-floorplan check-flow check-clock-slew check-b0 equiv scan-shift four-state
 
 ci-early: final
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/ci-early
@@ -43,8 +43,14 @@ check-flow: final
 	python3 scripts/check_flow.py
 
 check-targets: final
-	python3 scripts/check_targets.py outline vt hold_buffers clock b0 --def $(CHECK_DEF) \
+	python3 scripts/check_targets.py outline vt hold_buffers clock clock_slew b0 --def $(CHECK_DEF) \
 	  --sdc $(SDC) --shift-sdc $(SHIFT_SDC) --work $(BUILD)/targets --platform $(PLATFORM_DIR)
+
+# The clock nets' transitions at every corner, which sign-off judges at A0's
+# 120 ps only; in CI too
+check-clock-slew: final
+	python3 scripts/check_targets.py clock_slew --def $(FINAL)/$(DESIGN).def \
+	  --sdc $(SDC) --shift-sdc $(SHIFT_SDC) --work $(BUILD)/clock_slew --platform $(PLATFORM_DIR)
 
 check-b0: b0
 	python3 scripts/check_b0.py touch vt hold_buffers setup misses --start $(B0_START)/final/$(DESIGN).def \

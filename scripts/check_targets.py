@@ -2,6 +2,7 @@
 """Targets of the specification that the sign-off command does not measure."""
 
 import argparse
+import concurrent.futures
 import os
 import re
 import subprocess
@@ -22,6 +23,9 @@ HOLD_BUFFER_SHARE = 0.07
 # hold: 80 ps at SS, give or take 20, and at least 40 ps at FF.
 CLOCK_MAX_SKEW = 60
 CLOCK_MACRO_EARLY = {"slow": (60, 100), "fast": (40, 75)}
+# Transition on clock nets in ps, in every revision and at every corner
+CLOCK_SLEW_LIMIT = 90
+CLOCK_SLEW_CORNERS = ("slow", "typical", "fast")
 B0_SLEW_LIMIT = 90
 B0_HOLD_MARGIN = 10
 B0_TOUCH_SHARE = 0.03
@@ -153,6 +157,44 @@ def clock(report, args):
         report.check(f"clock_targets_{corner}", complete, f"openroad exit {code}, {failed} items failed, log {log_path}")
 
 
+def clock_slew(report, args):
+    """Transitions on the clock nets at every corner, in both modes, on parasitics extracted as sign-off does."""
+    work = Path(args.work)
+    spef = work / "clock_slew.spef"
+    if spef.exists():
+        spef.unlink()
+    code, _ = openroad("../eco/extract.tcl", {
+        "ECO_DEF": str(Path(args.def_path).resolve()), "ECO_SPEF": str(spef.resolve()),
+        "PLATFORM_DIR": args.platform}, work / "clock_slew_extract.log")
+    if code != 0 or not spef.is_file():
+        report.check("clock_slew_extract", False, f"openroad exit {code}, log {work / 'clock_slew_extract.log'}")
+        return
+    # The six timer runs read the same files and go three at a time.
+    jobs = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
+        for corner in CLOCK_SLEW_CORNERS:
+            for sdc in (args.sdc, args.shift_sdc):
+                mode = Path(sdc).stem.rsplit("_", 1)[-1]
+                log_path = work / f"clock_slew_{corner}_{mode}.log"
+                jobs[(corner, mode, log_path)] = pool.submit(openroad, "clock_slew.tcl", {
+                    "LAYOUT_DEF": str(Path(args.def_path).resolve()), "LAYOUT_SDC": str(Path(sdc).resolve()),
+                    "LAYOUT_CORNER": corner, "LAYOUT_SPEF": str(spef.resolve()), "LAYOUT_MODE": mode,
+                    "PLATFORM_DIR": args.platform, "CLOCK_SLEW_LIMIT": str(CLOCK_SLEW_LIMIT)}, log_path)
+    for (corner, mode, log_path), job in jobs.items():
+        code, log = job.result()
+        for line in log.splitlines():
+            if line.startswith("OVER  "):
+                print(f"      {line[6:]}")
+        lines = [line for line in log.splitlines() if re.match(r"^(PASS|FAIL)  clock_slew_", line)]
+        summary = re.search(r"^clock slew at \w+ \w+: (PASS|FAIL)$", log, re.MULTILINE)
+        if len(lines) != 1 or summary is None or code != (0 if lines[0].startswith("PASS") else 1):
+            report.check(f"clock_slew_{corner}_{mode}", False,
+                         f"incomplete: openroad exit {code}, {len(lines)} result lines, log {log_path}")
+            continue
+        words = lines[0][6:].split(None, 1)
+        report.check(words[0], lines[0].startswith("PASS"), words[1])
+
+
 def b0(report, args, layout, masters):
     runs = [("slew", "slow", args.sdc), ("hold", "fast", args.sdc), ("hold", "fast", args.shift_sdc)]
     findings = {"slew": set(), "hold": set()}
@@ -183,7 +225,7 @@ def b0(report, args, layout, masters):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("targets", nargs="+", choices=["outline", "vt", "hold_buffers", "clock", "b0"])
+    parser.add_argument("targets", nargs="+", choices=["outline", "vt", "hold_buffers", "clock", "clock_slew", "b0"])
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--sdc", default="constraints/pfb_func.sdc")
     parser.add_argument("--shift-sdc", default="constraints/pfb_shift.sdc")
@@ -210,6 +252,8 @@ def main():
         hold_buffers(report, layout, masters, args.hold_prefix or ["hold"])
     if "clock" in args.targets:
         clock(report, args)
+    if "clock_slew" in args.targets:
+        clock_slew(report, args)
     if "b0" in args.targets:
         b0(report, args, layout, masters)
     unknown = sorted(report.known_misses - report.seen)

@@ -1,11 +1,11 @@
 # Layout and constraints for the project's timing checks, at one corner
 #
-# Set by the caller: LAYOUT_DEF, LAYOUT_SDC, LAYOUT_CORNER (slow or fast), and
-# optionally LAYOUT_SPEF, LAYOUT_WORK (where extracted parasitics go) and
-# PLATFORM_DIR.
+# Set by the caller: LAYOUT_DEF, LAYOUT_SDC, LAYOUT_CORNER (slow, typical or
+# fast), and optionally LAYOUT_SPEF, LAYOUT_WORK (where extracted parasitics
+# go) and PLATFORM_DIR.
 
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
-set corner [expr {$::env(LAYOUT_CORNER) eq "fast" ? "FF" : "SS"}]
+set corner [dict get {slow SS typical TT fast FF} $::env(LAYOUT_CORNER)]
 set_thread_count 4
 
 # libraries
