@@ -50,7 +50,7 @@ PLACE_EXTRA_INPUTS ?= flow/pins_a0.tcl
 PLACE_INPUTS := $(wildcard flow/place_repair.tcl flow/place_legalize.tcl flow/place_report.tcl flow/report.tcl flow/scan_stitch.tcl) \
   $(PLACE_EXTRA_INPUTS)
 CTS_INPUTS := $(wildcard flow/cts_pre.tcl flow/cts_post.tcl flow/report.tcl) $(SDC)
-ROUTE_EXTRA_INPUTS ?= flow/route_slew.tcl
+ROUTE_EXTRA_INPUTS ?= flow/route_slew.tcl flow/route_clock_slew.tcl eco/extract.tcl
 ROUTE_INPUTS := $(wildcard flow/route_report.tcl flow/report.tcl) $(ROUTE_EXTRA_INPUTS)
 FINAL_INPUTS := flow/final_rc.tcl
 

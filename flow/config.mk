@@ -124,6 +124,15 @@ export PFB_SRAM_CHAIN_DELAY = 70
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(PFB_FLOW)/route_slew.tcl
+# The timer applies no transition limit on clock paths, so after detailed
+# routing the driver of a clock net with a pin over 90 ps less the margin,
+# read on parasitics extracted as sign-off extracts them, is sized up within
+# the tree's buffers and its nets routed again. The margin keeps the layout
+# 2 ps clear of the limit.
+export POST_DETAIL_ROUTE_TCL = $(PFB_FLOW)/route_clock_slew.tcl
+export PFB_CLOCK_SLEW_LIMIT = 90
+export PFB_CLOCK_SLEW_MARGIN = 2
+export PFB_CLOCK_BUFFERS = $(CTS_BUF_LIST)
 
 # final reports
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
