@@ -184,10 +184,8 @@ Clocks
 The two clocks are asynchronous in both modes, and the top needs no phase
 relation between them. The only crossing is the register port's four-phase
 handshake through two-flop synchronizers inside the block (interface, Register
-port handshake). Every clock net of B0 and C0, the clock pins included, is
-held to a 90 ps transition. In A0 one leaf buffer's input on the return path's
-gated clock reads 90.06 ps at SS (run a0-r4), and B0 routes that net on M5 to
-M7.
+port handshake). Every clock net of A0, B0 and C0, the clock pins included, is
+held to a 90 ps transition at every corner.
 
 The block's clock trees are built inside it, and its Liberty views carry the
 insertion delay. Port budgets count from the mean arrival of the clock at the

@@ -231,7 +231,18 @@ decided.
    * - a0-r4
      - 80
      - final: transitions repaired again after the timing repair on global
-       routes; A0's layout, SIGNOFF PASS
+       routes; SIGNOFF PASS, one clock pin at 90.06 ps
+     - 113,426
+     - +38.9 (sign-off)
+     - 0
+     - 13.4 / 7.7 (sign-off)
+     - 
+     - 0
+     - 66.5%
+   * - a0-r5
+     - 80
+     - final: a0-r4 with the clock-net transition step after detailed
+       routing (one tree buffer sized up); A0's layout, SIGNOFF PASS
      - 113,426
      - +38.9 (sign-off)
      - 0
@@ -251,7 +262,7 @@ decided.
      - 69.1%
 
 The routed picture ``pfb_final.png`` is made by ``flow/picture.tcl`` from the
-final DEF of a0-r4 (``make`` writes it to ``build/pfb/final/pfb.png``), and
+final DEF of a0-r5 (``make`` writes it to ``build/pfb/final/pfb.png``), and
 ``pfb_c0_final.png`` from that of c0-16. The pictures leave out the M9
 straps.
 
@@ -295,3 +306,5 @@ Records
 - :doc:`refresh` the mended refresh schedule: its three faults, the bench
   runs before and after, the layouts a0-r1 to a0-r4 and c0-11 to c0-16, the
   transition fixes of A0 and B0, and their sign-off
+- :doc:`a0-r5` A0's clock nets held to 90 ps: the clock-net check, the flow
+  step after detailed routing, and the sign-off of A0 and B0 on a0-r5

@@ -385,9 +385,9 @@ README's table of targets):
 
 A0's sign-off holds every pin to 120 ps. The requirements hold clock nets to
 90 ps, and A0's SDC asks for it with ``set_max_transition 90 -clock_path
-[all_clocks]``. We read a0-r4's final database with sign-off's SS parasitics
-and ``constraints/pfb_func.sdc`` in the timer, and
-``report_check_types -max_slew -violators`` listed no pin. With the clock-path
+[all_clocks]``. A timing run on a0-r4's final database with sign-off's SS
+parasitics and ``constraints/pfb_func.sdc`` in the timer, with
+``report_check_types -max_slew -violators``, listed no pin. With the clock-path
 limit lowered to 50 ps it still listed none, although clock pins read up to
 90 ps, so the timer applies no clock-path limit, neither in the flow's repair
 nor in sign-off. With ``set_max_transition 90`` on the whole design it listed
@@ -403,6 +403,6 @@ net:
 The other 70 are data pins, within A0's 120 ps. The clock pin's net,
 ``clknet_2_0__f_u_return__00667_``, is a branch of the return path's gated
 clock and one of the two nets that B0's ECO routes on M5 to M7, and B0's
-sign-off at 90 ps everywhere passes. So A0 misses the clock-net limit by
-0.06 ps on one pin, and the miss stands in ``signoff/pending``. No project
-check measures clock-net transitions, and A0 was not laid out again for it.
+sign-off at 90 ps everywhere passes. So a0-r4 misses the clock-net limit by
+0.06 ps on one pin. Run a0-r5 mends it, with a clock-net check at every
+corner (run record a0-r5).

@@ -15,24 +15,24 @@ pfb,power_mw,152.14
 pfb,setup_slack_ns,0.038879
 pfb,synth_cells,74933
 pfb,timed_endpoints,93352
-pfb,wire_length_um,1.20335e+06
+pfb,wire_length_um,1.20336e+06
 pfb_b0,bench_cycles,20494
 pfb_b0,bench_cycles_per_fetch,2.047
 pfb_b0,bench_peak_cells_per_cycle,1
 pfb_b0,bench_spread_cycles_per_fetch,1.68
-pfb_b0,cell_area_um2,16894.1
+pfb_b0,cell_area_um2,16894.2
 pfb_b0,core_area_um2,65318.4
 pfb_b0,die_area_um2,67576.6
 pfb_b0,excepted_endpoints,572
 pfb_b0,exceptions,10
-pfb_b0,hold_slack_ns,0.002176
+pfb_b0,hold_slack_ns,0.002494
 pfb_b0,max_delays_ns,0.909
 pfb_b0,period_ns,0.909
 pfb_b0,power_mw,152.143
 pfb_b0,setup_slack_ns,0.038879
 pfb_b0,synth_cells,74933
 pfb_b0,timed_endpoints,93352
-pfb_b0,wire_length_um,1.2034e+06
+pfb_b0,wire_length_um,1.20341e+06
 pfb_c0,bench_cycles,20494
 pfb_c0,bench_cycles_per_fetch,2.047
 pfb_c0,bench_peak_cells_per_cycle,1
