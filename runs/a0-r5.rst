@@ -152,3 +152,16 @@ The power table's script (``scripts/power_table.py``) on these two runs'
 power reports gives 36.27 mW of standard cells and 96.27 mW for the block
 with the macros at the specification's figures, for A0 and for B0, as on
 a0-r4. C0 was not signed off again: its DEF is byte for byte c0-16's.
+
+CI
+--
+
+The CI script, run in a fresh clone of commit f0d910b with an empty build
+folder and an empty HOME at 8 threads, passed in 28 min 25 s (exit 0). It
+rebuilt A0, B0 and C0 with the DEFs signed off above (``aa9dd9b3...``,
+``f2aa60ea...``, ``016d7de4...``), and its checks passed: the floorplan and
+flow checks, the clock-net check (the figures above), the B0 check (worst
+hold 12.5 ps with B0's uncertainty after the last round, no pin above 90 ps),
+equivalence of A0's and C0's netlists, scan shift, the four-state checks
+with A0's expected unknowns, and the bench, coverage and mutant checks of
+the sign-off command.
